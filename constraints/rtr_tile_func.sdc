@@ -37,7 +37,7 @@ set mesh_inputs [get_ports -filter "direction == input" {east_* west_* vert_*}]
 set mesh_outputs [get_ports -filter "direction == output" {east_* west_* vert_*}]
 set_input_delay {*}$outside -max 300 $mesh_inputs
 set_input_delay {*}$outside -min 15 $mesh_inputs
-set_output_delay {*}$outside -max 700 $mesh_outputs
+set_output_delay {*}$outside -max 680 $mesh_outputs
 set_output_delay {*}$outside -min -55 $mesh_outputs
 
 # Reset
@@ -57,5 +57,5 @@ set_input_delay {*}$outside -min 15 [get_ports {tile_row tile_col[*]}]
 # The chains carry no data in this mode but stay timed, with the mesh budgets.
 set_input_delay {*}$outside -max 300 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 15 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 700 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 680 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -55 [get_ports {scan_out[*]}]

@@ -48,7 +48,7 @@ set mesh_inputs [get_ports -filter "direction == input" {east_* west_* vert_*}]
 set mesh_outputs [get_ports -filter "direction == output" {east_* west_* vert_*}]
 set_input_delay {*}$outside -max 300 $mesh_inputs
 set_input_delay {*}$outside -min 15 $mesh_inputs
-set_output_delay {*}$outside -max 700 $mesh_outputs
+set_output_delay {*}$outside -max 680 $mesh_outputs
 set_output_delay {*}$outside -min -55 $mesh_outputs
 
 # Reset

@@ -310,17 +310,17 @@ following.
    timing of a tile, does not hold as worded. A head whose outputs are free
    and have credits waits while no merge entry is free, and in
    ``pipeline_worded`` it appears on its output 5 cycles after its input. The
-   definition of "without contention" must add that a merge entry is free, and
-   that no earlier flit waits in the same input buffer.
+   interface's definition of "without contention" now adds that a merge entry
+   is free and that no earlier flit waits in the same input buffer.
 4. In the fabric a head never finds the merge table full, because the root
    holds no more reductions than a tile has entries. The message model checks
    this as an error and never reaches it.
 5. The documents do not say when a cluster may answer. If a cluster answers as
    soon as it has the head, the root can complete a reduction while it is
    still sending the request's payload (``message_fault8``), and can then hand
-   out the tag again. Interface of the fabric and the tile should require that
-   a cluster answers only after it has received the request's tail. Both
-   models assume this.
+   out the tag again. Interface of the fabric and the tile, section Local port
+   of the tile, now requires that a cluster answers only after it has received the
+   request's tail. Both models assume this.
 
 Decisions
 ---------

@@ -240,6 +240,13 @@ the top brings all 34 out. Clock gates are ``ICGx1_ASAP7_75t_R`` behind one RTL
 wrapper, with the test enable on ``scan_en``, so every gate is open during a
 shift. No chain ends on a reset stage's first flip-flop.
 
+A gate's enable must settle before the gate's own clock, which runs about
+150 ps ahead of the registers' clock. A gate's enable therefore never depends
+on a local input, which arrives 630 ps into the cycle. The VN1 slots of
+``local_rx`` and of the vertical port open the gate of the slot that the write
+pointer names in every cycle, and the slot takes the link whether or not a
+flit comes. Only the slot written in the previous cycle is read.
+
 Budgets
 -------
 
@@ -249,7 +256,7 @@ path                            budget
 top ``clusterN_*`` ports        578 ps input and output delay (65% of 889 ps)
 top ``s_axis_*``, ``m_axis_*``  400 ps input and output delay
 tile ``local_*``                630 ps input and output delay; hold -15 ps
-tile ``east_*``, ``west_*``,    300 ps input and 700 ps output delay; hold
+tile ``east_*``, ``west_*``,    300 ps input and 680 ps output delay; hold
 ``vert_*``                      15 ps on inputs and -55 ps on outputs
 neighbouring tiles' clocks      within 40 ps of each other
 uncertainty                     27 ps setup, 8 ps hold, 5% OCV
@@ -275,12 +282,22 @@ late, so the tile assumes -15 ps on both directions.
 Mesh links
 ~~~~~~~~~~
 
-A tile's mesh output must be valid 700 ps before the next edge, so the sender
-has 889 - 27 - 700 = 162 ps from its clock to its pin. The receiver assumes
+A tile's mesh output must be valid 680 ps before the next edge, so the sender
+has 889 - 27 - 680 = 182 ps from its clock to its pin. The receiver assumes
 300 ps at its pin and so closes its input path in 889 - 27 - 300 = 562 ps. Of
-the cycle, 889 - 27 - 162 - 562 = 138 ps are left for the link wire, the skew
-between the two tiles and clock OCV. With neighbouring clocks within 40 ps,
-about 80 ps remain for wire and OCV once OCV on the clock paths is counted.
+the cycle, 889 - 27 - 182 - 562 = 118 ps are left for the link wire, the skew
+between the two tiles and clock OCV. With neighbouring clocks within 40 ps and
+about 27 ps of OCV on 270 ps of clock path, about 50 ps remain for the wire
+across a channel of at most 10 um.
+
+The sender's window is set by hold. Its output must also hold for 55 ps at
+FF, and the same path is about twice as slow at SS, so an output path of 66 ps
+at FF takes about 132 ps at SS. With 162 ps (a 700 ps output delay) the
+window left about 20 ps for the flip-flop's clock offset and a hold buffer's
+step, and the first routed tile missed both setup (-32 ps) and hold (-12 ps)
+on its mesh outputs. The output delay is therefore 680 ps, and the 20 ps come
+from the link's allowance, not from the receiver, whose input paths through
+the credit logic had no margin.
 
 For hold, a tile's output holds for at least 55 ps after its edge, and a
 tile's input is safe when its data changes at least 15 ps after its own edge.

@@ -46,12 +46,18 @@ module rtr_tile_sum_slots
   end
 
   // Store each slot behind its own gate
+  // The gate opens on the slot that the write pointer names, whether or not
+  // a flit comes. The cluster's valid arrives 630 ps into the cycle, too late
+  // for a gate's enable, which must settle ahead of the gate's own clock
+  // (about 150 ps before the registers' clock). The slot then takes the link
+  // every cycle until a flit moves the pointer on, and only a slot marked in
+  // written is ever read.
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic [FLIT_W-1:0] data;
 
     rtr_clock_gate u_gate (
       .clk(clk),
-      .enable(write & write_pointer[s]),
+      .enable(write_pointer[s]),
       .test_enable(scan_en),
       .gated_clk(slot_clock[s])
     );

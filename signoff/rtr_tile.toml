@@ -22,17 +22,23 @@ output_ns = [-0.015, 0.63]
 [[timing.port]]
 name = "east_*"
 input_ns = [0.015, 0.3]
-output_ns = [-0.055, 0.7]
+output_ns = [-0.055, 0.68]
 
 [[timing.port]]
 name = "west_*"
 input_ns = [0.015, 0.3]
-output_ns = [-0.055, 0.7]
+output_ns = [-0.055, 0.68]
 
 [[timing.port]]
 name = "vert_*"
 input_ns = [0.015, 0.3]
-output_ns = [-0.055, 0.7]
+output_ns = [-0.055, 0.68]
+
+# Ports the tile never reads
+[[allow]]
+what = "unread_input"
+names = ["local_rx_side[4]", "local_rx_side[5]"]
+reason = "the head and tail bits of a partial sum, which the merge unit ignores (interface, section Partial sums (VN1)); the port keeps the full sideband so that every link has one format"
 
 [[mode]]
 name = "func"

@@ -9,7 +9,15 @@ TILE_ECO_BUILD ?= $(TILE_BUILD)/eco
 ECO_PARASITICS ?= build/signoff/rtr_tile/parasitics
 ECO_EDITS ?=
 ECO_ROUNDS ?= 1
-TILE_ECO_ENV = TILE_BUILD=$(TILE_BUILD) TILE_ECO_BUILD=$(TILE_ECO_BUILD) ECO_PARASITICS=$(ECO_PARASITICS) ECO_EDITS="$(ECO_EDITS)" ECO_ROUNDS=$(ECO_ROUNDS)
+TILE_ECO_ENV = TILE_BUILD=$(TILE_BUILD) TILE_ECO_BUILD=$(TILE_ECO_BUILD) ECO_PARASITICS=$(ECO_PARASITICS) \
+  ECO_EDITS="$(ECO_EDITS)" ECO_ROUNDS=$(ECO_ROUNDS) ECO_SOURCE=$(TILE_BUILD)/6_final.odb ECO_TARGET=$(TILE_ECO_BUILD)/6_2_route.odb
+
+# Closure stage on the routed tile
+# It moves the local port's hold-bound input registers to earlier clock nets
+# and repairs once more, on parasitics extracted from the routed layout.
+TILE_CLOSURE_EDITS ?= flow/rtr_tile/eco_early_clock.tcl
+TILE_CLOSURE_ENV = TILE_BUILD=$(TILE_BUILD) TILE_ECO_BUILD=$(TILE_BUILD) ECO_PARASITICS=$(TILE_BUILD)/none \
+  ECO_EDITS="$(TILE_CLOSURE_EDITS)" ECO_ROUNDS=1 ECO_SOURCE=$(TILE_BUILD)/6_2_route.odb ECO_TARGET=$(TILE_BUILD)/6_3_closure.odb
 
 TILE_BACKEND_INPUTS := flow/common/platform.tcl flow/common/libraries.tcl flow/common/checks.tcl \
   flow/common/parasitics.tcl flow/rtr_tile/settings.tcl constraints/rtr_tile_flow.sdc
@@ -26,53 +34,73 @@ define tile_backend_run
   echo "$(2): $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: tile-cts tile-route tile-final tile-views tile-eco
+.PHONY: tile-cts tile-route tile-closure tile-final tile-views tile-eco
 
 tile-cts: $(TILE_BUILD)/6_1_cts.odb
 tile-route: $(TILE_BUILD)/6_2_route.odb
+tile-closure: $(TILE_BUILD)/6_3_closure.odb
 tile-final: $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/reports/6_final_cells.png
 tile-views: $(TILE_VIEWS)/rtr_tile.lef $(TILE_VIEWS)/rtr_tile.v $(TILE_VIEWS)/rtr_tile.sdc \
   $(foreach corner,SS TT FF,$(TILE_VIEWS)/rtr_tile_$(corner).lib $(TILE_VIEWS)/rtr_tile_$(corner).spef)
 tile-eco: $(TILE_ECO_BUILD)/6_final.gds
 
 # Clock tree, repair and legalization
-$(TILE_BUILD)/6_1_cts.odb: $(TILE_PLACED_DB) flow/rtr_tile/cts.tcl $(TILE_BACKEND_INPUTS)
+# Each stage follows a hash stamp of its inputs, as the front end does.
+$(eval $(call tile_stamp,6_1_cts,$(TILE_PLACED_DB) flow/rtr_tile/cts.tcl $(TILE_BACKEND_INPUTS)))
+$(TILE_BUILD)/6_1_cts.odb: $(TILE_BUILD)/stamps/6_1_cts.sha256
 	$(call tile_backend_run,$(TILE_BUILD),6_1_cts,flow/rtr_tile/cts.tcl,TILE_BUILD=$(TILE_BUILD) TILE_PLACED_DB=$(TILE_PLACED_DB))
 	@cat $(TILE_BUILD)/reports/6_1_cts_summary.txt
 
 # Global and detailed routing
-$(TILE_BUILD)/6_2_route.odb: $(TILE_BUILD)/6_1_cts.odb flow/rtr_tile/route.tcl $(TILE_BACKEND_INPUTS)
+$(eval $(call tile_stamp,6_2_route,$(TILE_BUILD)/6_1_cts.odb flow/rtr_tile/route.tcl $(TILE_BACKEND_INPUTS)))
+$(TILE_BUILD)/6_2_route.odb: $(TILE_BUILD)/stamps/6_2_route.sha256
 	$(call tile_backend_run,$(TILE_BUILD),6_2_route,flow/rtr_tile/route.tcl,TILE_BUILD=$(TILE_BUILD))
 	@cat $(TILE_BUILD)/reports/6_2_route_summary.txt
 
+# Hold closure on the routed tile
+$(eval $(call tile_stamp,6_3_closure,$(TILE_BUILD)/6_2_route.odb flow/rtr_tile/eco.tcl $(TILE_CLOSURE_EDITS) flow/rtr_tile/early_clock.tcl $(TILE_BACKEND_INPUTS)))
+$(TILE_BUILD)/6_3_closure.odb: $(TILE_BUILD)/stamps/6_3_closure.sha256
+	$(call tile_backend_run,$(TILE_BUILD),6_3_closure,flow/rtr_tile/eco.tcl,$(TILE_CLOSURE_ENV))
+	@cat $(TILE_BUILD)/reports/6_eco_summary.txt
+
 # Fill, checks, final database, DEF and GDS, for the tile and for its ECO
-$(TILE_BUILD)/6_final.gds $(TILE_ECO_BUILD)/6_final.gds: %/6_final.gds: %/6_2_route.odb flow/rtr_tile/finish.tcl $(TILE_BACKEND_INPUTS)
-	$(call tile_backend_run,$*,6_final,flow/rtr_tile/finish.tcl,TILE_BUILD=$*)
-	@cat $*/reports/6_final_summary.txt
+$(eval $(call tile_stamp,6_final,$(TILE_BUILD)/6_3_closure.odb flow/rtr_tile/finish.tcl flow/common/stream.tcl $(TILE_BACKEND_INPUTS)))
+$(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/stamps/6_final.sha256
+	$(call tile_backend_run,$(TILE_BUILD),6_final,flow/rtr_tile/finish.tcl,TILE_BUILD=$(TILE_BUILD) TILE_ROUTED_DB=$(TILE_BUILD)/6_3_closure.odb)
+	@cat $(TILE_BUILD)/reports/6_final_summary.txt
+
+$(TILE_ECO_BUILD)/6_final.gds: $(TILE_ECO_BUILD)/6_2_route.odb flow/rtr_tile/finish.tcl flow/common/stream.tcl $(TILE_BACKEND_INPUTS)
+	$(call tile_backend_run,$(TILE_ECO_BUILD),6_final,flow/rtr_tile/finish.tcl,TILE_BUILD=$(TILE_ECO_BUILD) TILE_ROUTED_DB=$<)
+	@cat $(TILE_ECO_BUILD)/reports/6_final_summary.txt
 
 $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def: $(TILE_BUILD)/6_final.gds
 	@test -f $@
 
 # Picture of the routed tile, drawn offscreen
-$(TILE_BUILD)/reports/6_final_cells.png: $(TILE_BUILD)/6_final.gds flow/rtr_tile/picture.tcl
+$(eval $(call tile_stamp,6_final_picture,$(TILE_BUILD)/6_final.odb flow/rtr_tile/picture.tcl))
+$(TILE_BUILD)/reports/6_final_cells.png: $(TILE_BUILD)/stamps/6_final_picture.sha256
 	TILE_BUILD=$(TILE_BUILD) TILE_STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/rtr_tile/picture.tcl > $(TILE_BUILD)/logs/6_final_picture.log 2>&1
 	@grep "^picture:" $(TILE_BUILD)/logs/6_final_picture.log
 
 # Hand-off views from the final database
-$(TILE_VIEWS)/rtr_tile.lef: $(TILE_BUILD)/6_final.odb flow/rtr_tile/views.tcl
+$(eval $(call tile_stamp,views_lef,$(TILE_BUILD)/6_final.odb flow/rtr_tile/views.tcl))
+$(TILE_VIEWS)/rtr_tile.lef: $(TILE_BUILD)/stamps/views_lef.sha256
 	$(call tile_backend_run,$(TILE_BUILD),views_lef,flow/rtr_tile/views.tcl,TILE_BUILD=$(TILE_BUILD) VIEW=lef)
 
-$(TILE_VIEWS)/rtr_tile.v: $(TILE_BUILD)/6_final.odb flow/rtr_tile/views.tcl
+$(eval $(call tile_stamp,views_netlist,$(TILE_BUILD)/6_final.odb flow/rtr_tile/views.tcl))
+$(TILE_VIEWS)/rtr_tile.v: $(TILE_BUILD)/stamps/views_netlist.sha256
 	$(call tile_backend_run,$(TILE_BUILD),views_netlist,flow/rtr_tile/views.tcl,TILE_BUILD=$(TILE_BUILD) VIEW=netlist)
 
-$(TILE_VIEWS)/rtr_tile_SS.spef: $(TILE_BUILD)/6_final.odb flow/rtr_tile/views.tcl $(TILE_BACKEND_INPUTS)
+$(eval $(call tile_stamp,views_spef,$(TILE_BUILD)/6_final.odb flow/rtr_tile/views.tcl $(TILE_BACKEND_INPUTS)))
+$(TILE_VIEWS)/rtr_tile_SS.spef: $(TILE_BUILD)/stamps/views_spef.sha256
 	$(call tile_backend_run,$(TILE_BUILD),views_spef,flow/rtr_tile/views.tcl,TILE_BUILD=$(TILE_BUILD) VIEW=spef)
 
 $(TILE_VIEWS)/rtr_tile_TT.spef $(TILE_VIEWS)/rtr_tile_FF.spef: $(TILE_VIEWS)/rtr_tile_SS.spef
 	@test -f $@
 
 # One corner in each session
-$(TILE_VIEWS)/rtr_tile_%.lib: $(TILE_VIEWS)/rtr_tile_%.spef flow/rtr_tile/views.tcl $(TILE_VIEW_SDC) $(TILE_BACKEND_INPUTS)
+$(foreach corner,SS TT FF,$(eval $(call tile_stamp,views_$(corner),$(TILE_VIEWS)/rtr_tile_$(corner).spef flow/rtr_tile/views.tcl $(TILE_VIEW_SDC) $(TILE_BACKEND_INPUTS))))
+$(TILE_VIEWS)/rtr_tile_%.lib: $(TILE_BUILD)/stamps/views_%.sha256
 	$(call tile_backend_run,$(TILE_BUILD),views_$*,flow/rtr_tile/views.tcl,TILE_BUILD=$(TILE_BUILD) VIEW=$* TILE_VIEW_SDC=$(TILE_VIEW_SDC))
 
 $(TILE_VIEWS)/rtr_tile.sdc: $(TILE_VIEW_SDC)

@@ -19,9 +19,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 estimate_parasitics -placement
 
 # Build the tree from the clk pin
-# The tree takes LVT buffers like the flops. The 32 ICGx1 gates are sinks of
-# the root net and each gets a subtree of its own, so they are never sized or
-# cloned here.
+# The tree takes LVT buffers like the flops. Clock wires are estimated on M5
+# (set_wire_rc in the common parasitics), not at the kit's 51 ohm/um. The
+# ICGx1 gates stay as synthesized, since ICG* is kept from repair, and each
+# drives a subtree of its own.
 set clock_buffers [list BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L]
 puts "cts: building the tree"
 repair_clock_inverters
@@ -64,7 +65,9 @@ set reports $build/reports
 report_cts -out_file $reports/6_1_cts_tree.txt
 report_clock_skew -setup > $reports/6_1_cts_skew.txt
 report_clock_skew -hold >> $reports/6_1_cts_skew.txt
-report_clock_latency -clocks clk >> $reports/6_1_cts_skew.txt
+foreach corner {SS FF} {
+  report_clock_latency -clocks clk -scenes $corner >> $reports/6_1_cts_skew.txt
+}
 puts [exec cat $reports/6_1_cts_tree.txt $reports/6_1_cts_skew.txt]
 set insertion {}
 foreach corner {SS FF} {

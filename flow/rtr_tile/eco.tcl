@@ -11,7 +11,7 @@ set build $::env(TILE_BUILD)
 set eco_build $::env(TILE_ECO_BUILD)
 set reports $eco_build/reports
 file mkdir $reports
-read_db $build/6_final.odb
+read_db $::env(ECO_SOURCE)
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
@@ -34,48 +34,65 @@ if {[file exists $parasitics/SS.spef] && [file exists $parasitics/FF.spef]} {
   puts "eco: no sign-off parasitics in $parasitics, extracting"
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $eco_build/6_final.spef
+  write_spef $eco_build/6_eco.spef
   foreach corner {SS FF} {
-    read_spef -corner $corner $eco_build/6_final.spef
+    read_spef -corner $corner $eco_build/6_eco.spef
   }
 }
 puts "eco: before the edits"
 report_worst_slack -max
 report_worst_slack -min
 
-# Record every cell's master and place
+# Record every cell's master, place and nets
+# Pin swaps and moved clock pins change only the nets, so those are part of
+# the record too.
+proc cell_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  list [[$inst getMaster] getName] {*}[$inst getLocation] $nets
+}
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [cell_state $inst]
 }
 
 # Open the routing for incremental changes
 remove_fillers
 global_route -start_incremental
 
-# Apply the listed edits, or repair timing in rounds
+# Apply the listed edits, then repair timing in rounds
 # An edit file is plain Tcl on this session (insert_buffer, swap of masters,
-# new cells). Without one, hold and then setup are repaired.
-set edits $::env(ECO_EDITS)
-if {$edits ne ""} {
+# new cells, moved pins). It appends every net whose pins it changes to
+# ::eco_nets. Setup repair only sizes and swaps cells and pins, because its
+# buffering moves need global routes that a routed database read from disk
+# lacks (RSZ-0074), and its buffer removal crashes on SPEF parasitics.
+set ::eco_nets {}
+foreach edits $::env(ECO_EDITS) {
   puts "eco: applying $edits"
   source $edits
-} else {
-  set rounds $::env(ECO_ROUNDS)
-  for {set round 1} {$round <= $rounds} {incr round} {
-    puts "eco: repair round $round of $rounds"
-    repair_timing -hold -hold_margin 5
-    repair_timing -setup -repair_tns 100
-  }
 }
+set rounds $::env(ECO_ROUNDS)
+for {set round 1} {$round <= $rounds} {incr round} {
+  puts "eco: repair round $round of $rounds"
+  repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+  repair_timing -hold -hold_margin 5
+}
+puts "eco: after the edits"
+report_worst_slack -max
+report_worst_slack -min
 
 # Find the new, resized and moved cells
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
     lappend changed $inst
+    if {[dict exists $before $name]} {
+      lappend ::eco_nets {*}[lindex [dict get $before $name] end]
+    }
   }
 }
 
@@ -93,7 +110,7 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Remove the wires of every net whose pins changed or moved
+# Find every net whose pins changed or moved
 set touched {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -102,12 +119,30 @@ foreach inst $changed {
     dict set touched [$net getName] $net
   }
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+foreach name [lsort -unique $::eco_nets] {
+  set net [$block findNet $name]
+  if {$name ne "" && $net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set touched $name $net
+  }
 }
-puts "eco: [llength $changed] cells changed, [dict size $touched] nets to route again"
+puts "eco: [llength $changed] cells changed, [dict size $touched] nets touched"
 
-# Route the touched nets
+# Remove every signal wire
+# Read back from disk, the detailed router routes every net again from the
+# incremental guides, and with the old wires still in place it marked about
+# a million shorts and crashed. All signal wires are removed, and the guides
+# keep the routing close to the old one.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "eco: removed the wires of $cleared nets"
+
+# Route again
 global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 global_connect
 check_supplies
@@ -118,11 +153,11 @@ if {[file exists $reports/6_eco_drc.rpt]} {
 }
 
 # Save the patched layout for the finishing stage
-write_db $eco_build/6_2_route.odb
+write_db $::env(ECO_TARGET)
 set summary [open $reports/6_eco_summary.txt w]
-puts $summary "cells changed [llength $changed], nets routed again [dict size $touched]"
+puts $summary "cells changed [llength $changed], nets touched [dict size $touched], all $cleared signal nets routed again"
 puts $summary "DRC markers $markers after detailed routing"
 puts $summary "run time [expr {[clock seconds] - $started}] s"
 close $summary
 puts [exec cat $reports/6_eco_summary.txt]
-puts "eco: wrote $eco_build/6_2_route.odb"
+puts "eco: wrote $::env(ECO_TARGET)"

@@ -3,6 +3,7 @@
 source flow/common/platform.tcl
 source flow/common/libraries.tcl
 source flow/common/checks.tcl
+source flow/common/stream.tcl
 source flow/rtr_tile/settings.tcl
 set_thread_count $::env(THREADS)
 set started [clock seconds]
@@ -10,7 +11,7 @@ set started [clock seconds]
 set build $::env(TILE_BUILD)
 set reports $build/reports
 file mkdir $reports
-read_db $build/6_2_route.odb
+read_db $::env(TILE_ROUTED_DB)
 set block [ord::get_db_block]
 
 # Read the constraints against the built tree
@@ -62,8 +63,9 @@ if {$widest > 2 * $tap_distance} {
 }
 
 # Check the routing again with the fill in place
-# The checker marks some false violations at the edges of its own tiles,
-# which sign-off leaves out, so the count here is an upper bound.
+# Run bare, the checker also marks false violations at the edges of its own
+# tiles, so this count is an upper bound. The router's own count and
+# sign-off's routing check are the ones to close on.
 puts "finish: checking DRC"
 drt::check_drc -output_file $reports/6_final_drc.rpt
 set markers [regexp -all -line {^violation type} [exec cat $reports/6_final_drc.rpt]]
@@ -74,70 +76,12 @@ write_db $build/6_final.odb
 write_def $build/6_final.def
 puts "finish: wrote $build/6_final.odb and $build/6_final.def"
 
-# Write the KLayout technology for this folder
-# KLayout finds the LEFs relative to the DEF's folder. Streamed with the
-# platform's own paths, the GDS silently loses every signal via.
-set template [open $platform_dir/KLayout/asap7.lyt]
-set technology [read $template]
-close $template
-set lef_entries {}
-foreach lef [list $tech_lef {*}$cell_lefs] {
-  set relative [exec realpath --relative-to=[file normalize $build] [file normalize $lef]]
-  append lef_entries "<lef-files>$relative</lef-files>"
-}
-regsub {<lef-files>.*?</lef-files>} $technology $lef_entries technology
-set output [open $build/6_final.lyt w]
-puts -nonewline $output $technology
-close $output
-
 # Stream the GDS with the cells merged
 set cell_gds {}
 foreach vt {RVT LVT SLVT} {
   lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_[dict get $vt_suffix $vt]_220121a.gds
 }
-puts "finish: streaming $build/6_final.gds"
-exec klayout -zz -rd design_name=rtr_tile -rd in_def=$build/6_final.def \
-  -rd in_files=[join $cell_gds " "] -rd seal_file= -rd layer_map= \
-  -rd out_file=$build/6_final.gds -rd tech_file=$build/6_final.lyt \
-  -r $::env(FLOW_HOME)/util/def2stream.py >& $build/6_final_stream.log
-
-# Check that the GDS carries the signal vias
-# Each via that the DEF's signal routing names must be placed as often in
-# the GDS's top cell and hold its cuts there. A stream that lost the LEF vias
-# fails here, while the power grid's own vias would still fill every cut layer.
-set counter {
-import collections, re, sys
-import klayout.db as db
-gds, def_file = sys.argv[1:3]
-wanted = collections.Counter()
-routing = False
-for line in open(def_file):
-    if line.startswith("NETS "):
-        routing = True
-    elif line.startswith("END NETS"):
-        break
-    elif routing:
-        wanted.update(re.findall(r"\) (VIA\w+)", line))
-layout = db.Layout()
-layout.read(gds)
-found = collections.Counter()
-for inst in layout.top_cell().each_inst():
-    name = inst.cell.name
-    if name.startswith("VIA_") and not inst.cell.is_empty():
-        found[name[4:]] += inst.cell_inst.size()
-for via in sorted(wanted):
-    print(via, wanted[via], found[via])
-}
-set counts [exec $::env(PYTHON_EXE) -c $counter $build/6_final.gds $build/6_final.def]
-if {[llength $counts] == 0} {
-  error "finish: $build/6_final.def names no signal vias"
-}
-foreach {via wanted found} $counts {
-  puts "finish: $via placed $found times in the GDS, $wanted in the DEF"
-  if {$found != $wanted} {
-    error "finish: $build/6_final.gds has $found of the DEF's $wanted $via vias, so its signal vias were lost"
-  }
-}
+stream_gds $build rtr_tile [list $tech_lef {*}$cell_lefs] $cell_gds
 
 # Time the final layout with extracted parasitics
 # The SPEF is read back for each corner, since the extractor annotates only
@@ -179,7 +123,7 @@ puts $summary [format "SS setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps" \
 puts $summary [format "FF hold WNS %.1f ps, TNS %.1f ps" \
   [sta::worst_slack -corner FF -min] [sta::total_negative_slack -corner FF -min]]
 puts $summary "mean clock insertion [join $insertion {, }]"
-puts $summary "DRC markers $markers with fill, parasitics extracted"
+puts $summary "checker markers $markers with fill (upper bound, see 6_2_route_summary.txt for the router's count), parasitics extracted"
 puts $summary "run time [expr {[clock seconds] - $started}] s"
 close $summary
 puts [exec cat $reports/6_final_summary.txt]

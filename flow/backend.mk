@@ -2,7 +2,7 @@
 
 TILE_BUILD ?= build/rtr_tile
 TILE_PLACED_DB ?= $(TILE_BUILD)/5_place.odb
-TILE_BACKEND_THREADS ?= 4
+TILE_BACKEND_THREADS ?= 8
 TILE_VIEW_SDC ?= constraints/rtr_tile_func.sdc
 TILE_VIEWS := $(TILE_BUILD)/views
 TILE_ECO_BUILD ?= $(TILE_BUILD)/eco

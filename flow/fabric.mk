@@ -1,9 +1,12 @@
 # Fabric flow
 
 FABRIC_BUILD ?= build/rtr_fabric
-FABRIC_THREADS ?= 4
+FABRIC_THREADS ?= 8
 TILE_ABSTRACT_OUT := build/rtr_tile/abstract
-TILE_ABSTRACT ?= $(TILE_ABSTRACT_OUT)
+TILE_ROUTED_VIEWS := build/rtr_tile/views
+TILE_ABSTRACT ?= $(TILE_ROUTED_VIEWS)
+TILE_FINAL_GDS ?= build/rtr_tile/6_final.gds
+TILE_FINAL_SUMMARY ?= build/rtr_tile/reports/6_final_summary.txt
 TILE_PLACED ?= build/rtr_tile/5_place.odb
 TILE_ABSTRACT_SDC ?= constraints/rtr_tile_func.sdc
 
@@ -11,11 +14,11 @@ FABRIC_RTL := rtl/rtr_pkg.sv $(filter-out rtl/rtr_pkg.sv,$(sort $(wildcard rtl/*
 FABRIC_ENV = FABRIC_BUILD=$(FABRIC_BUILD) TILE_ABSTRACT=$(TILE_ABSTRACT) THREADS=$(FABRIC_THREADS)
 FABRIC_SETUP = flow/common/platform.tcl flow/common/checks.tcl flow/rtr_fabric/settings.tcl flow/rtr_fabric/load.tcl
 FABRIC_SDC = constraints/rtr_fabric_flow.sdc constraints/rtr_fabric_func.sdc
-TILE_VIEWS = $(TILE_ABSTRACT)/rtr_tile.lef $(foreach corner,SS TT FF,$(TILE_ABSTRACT)/rtr_tile_$(corner).lib)
+FABRIC_TILE_VIEWS = $(TILE_ABSTRACT)/rtr_tile.lef $(foreach corner,SS TT FF,$(TILE_ABSTRACT)/rtr_tile_$(corner).lib)
 FABRIC_OPENROAD = $(FABRIC_ENV) openroad -no_init -exit -log
 
 .PHONY: fabric-synth fabric-floorplan fabric-scan fabric-pdn fabric-place fabric-bumps \
-  fabric-abstract fabric-entries fabric-check fabric-early fabric-ci fabric-clean
+  fabric-cts fabric-route fabric-final fabric-abstract fabric-entries fabric-check fabric-early fabric-ci fabric-clean
 
 fabric-synth: $(FABRIC_BUILD)/1_synth.v
 fabric-floorplan: $(FABRIC_BUILD)/2_floorplan.odb
@@ -23,6 +26,9 @@ fabric-scan: $(FABRIC_BUILD)/3_scan.odb
 fabric-pdn: $(FABRIC_BUILD)/4_pdn.odb
 fabric-place: $(FABRIC_BUILD)/5_place.odb $(FABRIC_BUILD)/reports/placement.png
 fabric-bumps: $(FABRIC_BUILD)/bumps.toml
+fabric-cts: $(FABRIC_BUILD)/6_1_cts.odb
+fabric-route: $(FABRIC_BUILD)/6_2_route.odb
+fabric-final: $(FABRIC_BUILD)/6_final.gds
 fabric-abstract: $(TILE_ABSTRACT_OUT)/rtr_tile.lef $(foreach corner,SS TT FF,$(TILE_ABSTRACT_OUT)/rtr_tile_$(corner).lib)
 
 # Synthesis
@@ -31,7 +37,7 @@ $(FABRIC_BUILD)/1_synth.v: $(FABRIC_RTL) flow/rtr_fabric/synth.tcl flow/common/p
 	$(FABRIC_ENV) RTL_FILES="$(FABRIC_RTL)" yosys -q -l $(FABRIC_BUILD)/logs/1_synth.log -c flow/rtr_fabric/synth.tcl
 
 # Floorplan, scan flops and power grid
-$(FABRIC_BUILD)/2_floorplan.odb: $(FABRIC_BUILD)/1_synth.v flow/rtr_fabric/floorplan.tcl $(FABRIC_SETUP) $(FABRIC_SDC) $(TILE_VIEWS)
+$(FABRIC_BUILD)/2_floorplan.odb: $(FABRIC_BUILD)/1_synth.v flow/rtr_fabric/floorplan.tcl $(FABRIC_SETUP) $(FABRIC_SDC) $(FABRIC_TILE_VIEWS)
 	$(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/2_floorplan.log flow/rtr_fabric/floorplan.tcl
 
 $(FABRIC_BUILD)/3_scan.odb: $(FABRIC_BUILD)/2_floorplan.odb flow/rtr_fabric/scan.tcl
@@ -50,7 +56,27 @@ $(FABRIC_BUILD)/5_place.odb: $(FABRIC_BUILD)/4_pdn.odb flow/rtr_fabric/place.tcl
 $(FABRIC_BUILD)/reports/placement.png: $(FABRIC_BUILD)/5_place.odb flow/rtr_fabric/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/picture.log flow/rtr_fabric/picture.tcl
 
-# Tile views for the top
+# Clock tree, routing and final layout
+# The root's branch is padded to the routed tile's mean insertion, read from
+# the tile's final summary.
+$(FABRIC_BUILD)/6_1_cts.odb: $(FABRIC_BUILD)/5_place.odb flow/rtr_fabric/cts.tcl $(TILE_FINAL_SUMMARY) flow/common/parasitics.tcl
+	TILE_BUILD=$(dir $(TILE_FINAL_SUMMARY)).. $(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/6_1_cts.log flow/rtr_fabric/cts.tcl > /dev/null
+
+$(FABRIC_BUILD)/6_2_route.odb: $(FABRIC_BUILD)/6_1_cts.odb flow/rtr_fabric/route.tcl
+	$(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/6_2_route.log flow/rtr_fabric/route.tcl > /dev/null
+	@cat $(FABRIC_BUILD)/reports/6_2_route_summary.txt
+
+$(FABRIC_BUILD)/6_final.gds: $(FABRIC_BUILD)/6_2_route.odb flow/rtr_fabric/finish.tcl flow/common/stream.tcl $(TILE_FINAL_GDS)
+	TILE_GDS=$(TILE_FINAL_GDS) $(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/6_final.log flow/rtr_fabric/finish.tcl > /dev/null
+	@cat $(FABRIC_BUILD)/reports/6_final_summary.txt
+
+$(FABRIC_BUILD)/6_final.odb $(FABRIC_BUILD)/6_final.spef: $(FABRIC_BUILD)/6_final.gds
+	@test -f $@
+
+# Tile views from its placed database
+# These serve a top started before the tile is routed
+# (TILE_ABSTRACT=build/rtr_tile/abstract). The routed tile's views come from
+# the tile's back end.
 # Each corner is written in a session of its own, because with several
 # corners loaded every view would get the slow clock-to-output.
 $(TILE_ABSTRACT_OUT)/rtr_tile.lef: $(TILE_PLACED) flow/rtr_fabric/abstract.tcl

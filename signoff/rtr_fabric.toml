@@ -9,9 +9,9 @@ gds = "build/rtr_fabric/6_final.gds"
 
 [[macro]]
 name = "rtr_tile"
-lef = "build/rtr_tile/abstract/rtr_tile.lef"
+lef = "build/rtr_tile/views/rtr_tile.lef"
 gds = "build/rtr_tile/6_final.gds"
-lib = { slow = "build/rtr_tile/abstract/rtr_tile_SS.lib", typical = "build/rtr_tile/abstract/rtr_tile_TT.lib", fast = "build/rtr_tile/abstract/rtr_tile_FF.lib" }
+lib = { slow = "build/rtr_tile/views/rtr_tile_SS.lib", typical = "build/rtr_tile/views/rtr_tile_TT.lib", fast = "build/rtr_tile/views/rtr_tile_FF.lib" }
 
 # Budgets of the ports that the specification leaves to the implementation
 [[timing.port]]

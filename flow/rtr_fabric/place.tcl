@@ -2,6 +2,11 @@
 
 source flow/rtr_fabric/load.tcl
 read_db $build/4_pdn.odb
+
+# Keep repair to the cells that the tile uses
+# The kit's delay cells (HB*xp*) took up to 140 ps a stage at SS when repair
+# reached for them, so the top bars the same cells as the tile.
+set_dont_use $dont_use_cells
 read_constraints constraints/rtr_fabric_flow.sdc
 source flow/common/parasitics.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -13,19 +18,23 @@ set die [$block getDieArea]
 global_placement -timing_driven -density $placement_density -pad_left 1 -pad_right 1
 puts "place: global placement done"
 
-# Set the cells that serve one tile pin beside it
-# Ties and each tile's reset stage stay in the root column during global
-# placement. Each is moved next to the tile pin that it drives, and detailed
-# placement finds it a legal site there.
-set moved 0
+# Set the ties beside the tile pins and the reset registers in the root column
+# A tie moves next to the tile pin that it drives. Each tile's reset register
+# moves to the root column beside the clock entry, so that it joins the
+# root's clock tree without a branch across the die. The reset wire to the
+# tile then has most of the cycle (the tile's rst_n budget is 600 ps). Detailed
+# placement finds each cell a legal site.
+set root_x [expr {([$die xMin] + [ord::microns_to_dbu $root_width]) / 2}]
+set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set ties 0
+set registers 0
 foreach tile [$block getInsts] {
   if {![[$tile getMaster] isBlock]} continue
   foreach iterm [$tile getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
     set pin [$iterm getBBox]
-    set chain {}
     set net [$iterm getNet]
-    foreach step {driver stage} {
+    while 1 {
       set driver ""
       foreach other [$net getITerms] {
         if {[$other isOutputSignal]} {
@@ -35,21 +44,22 @@ foreach tile [$block getInsts] {
       if {$driver eq ""} break
       set master [[$driver getMaster] getName]
       if {[string match TIE* $master]} {
-        lappend chain $driver
+        $driver setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        incr ties
         break
       }
       if {[[$iterm getMTerm] getName] ne "rst_n"} break
-      lappend chain $driver
+      if {[string match SDFH* $master]} {
+        $driver setLocation $root_x $middle_y
+        incr registers
+        break
+      }
       if {![regexp {^(BUF|INV)x} $master]} break
       set net [[$driver findITerm A] getNet]
     }
-    foreach inst $chain {
-      $inst setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
-      incr moved
-    }
   }
 }
-puts "place: set $moved tie and reset cells beside their tile pins"
+puts "place: set $ties ties beside their tile pins and $registers reset registers in the root column"
 
 # Find the reset stages
 # A reset stage is a flop whose D is reached from rst_n through buffers,

@@ -1,0 +1,235 @@
+# Fabric clock tree
+
+source flow/rtr_fabric/load.tcl
+read_db $build/5_place.odb
+set_dont_use $dont_use_cells
+read_constraints constraints/rtr_fabric_flow.sdc
+source flow/common/parasitics.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set started [clock seconds]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set tree_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
+set pad_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+
+# Find the tile clock pins and the top's own sinks
+set tile_pins {}
+set own_sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend tile_pins $iterm
+  } else {
+    lappend own_sinks $iterm
+  }
+}
+if {[llength $tile_pins] != 8} {
+  error "cts: clk reaches [llength $tile_pins] tile pins, expected 8"
+}
+puts "cts: clk reaches 8 tile pins and [llength $own_sinks] of the top's own sinks"
+
+# Add one tree buffer
+# The buffer is placed at a point of the plan and drives a new net. Detailed
+# placement later moves it to the nearest legal site, by less than a micron.
+proc add_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# Find the channel's centre line and the columns' clock pins
+# Both rows' clk pins face the channel between the rows, one pair for each
+# column, so the column x positions come from the pins themselves.
+set columns {}
+set channel_south 1e9
+set channel_north 0
+foreach iterm $tile_pins {
+  set box [$iterm getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  dict lappend columns [format %.3f $x] $iterm
+  set channel_south [expr {min($channel_south, [ord::dbu_to_microns [$box yMax]])}]
+  set channel_north [expr {max($channel_north, [ord::dbu_to_microns [$box yMin]])}]
+}
+if {[dict size $columns] != 4} {
+  error "cts: the tile clock pins stand in [dict size $columns] columns, expected 4"
+}
+set column_x [lsort -real [dict keys $columns]]
+set trunk_y [expr {($channel_south + $channel_north) / 2 - $row_height / 2}]
+set centre_x [expr {([lindex $column_x 0] + [lindex $column_x 3]) / 2}]
+puts [format "cts: channel %.3f to %.3f um, centre at x %.3f um" $channel_south $channel_north $centre_x]
+
+# Build the root's tree from the port
+# The tile pins are taken off clk first, so the builder sees only the top's
+# own sinks: the root's registers, its clock gates with their registers, and
+# each tile's reset stages. It balances the gated branches against the rest.
+$clock_net setSigType CLOCK
+foreach iterm $tile_pins {
+  $iterm disconnect
+}
+set clock_buffers [list BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L]
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
+detailed_placement
+set root_loads {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend root_loads $iterm
+  }
+}
+puts "cts: root tree built, clk drives [llength $root_loads] of its buffers"
+
+# Put the trunk's first buffer ahead of the root's tree
+# It stands next to the port, and the root's branch leaves from its output
+# through the pad buffers added below.
+set port_box [$clock_port getBBox]
+set port_x [ord::dbu_to_microns [$port_box xMax]]
+set first_x [expr {$port_x + 2.0}]
+foreach iterm $root_loads {
+  $iterm disconnect
+}
+set root_tap [add_buffer clktrunk_0 $tree_buffer $first_x $trunk_y $clock_net]
+set root_net [add_buffer clkroot_0 $tree_buffer $first_x [expr {$trunk_y + 2 * $row_height}] $root_tap]
+foreach iterm $root_loads {
+  $iterm connect $root_net
+}
+
+# Build the trunk to the centre
+# The trunk runs along the channel between the rows with a buffer every
+# 70 um or less.
+set trunk_length [expr {$centre_x - $first_x}]
+set trunk_stages [expr {int(ceil($trunk_length / 70.0))}]
+set net $root_tap
+for {set stage 1} {$stage <= $trunk_stages} {incr stage} {
+  set x [expr {$first_x + $trunk_length * $stage / $trunk_stages}]
+  set net [add_buffer clktrunk_$stage $tree_buffer $x $trunk_y $net]
+}
+puts "cts: trunk of [expr {$trunk_stages + 1}] buffers to the centre"
+
+# Split into equal branches
+# From the centre, one buffer each way at the middle columns' x, then one at
+# the middle of each column pair, then one at each column, which drives the
+# pair of clk pins across the channel. Every tile pin is then the same number
+# of buffers and the same wire length from the centre.
+set pitch [expr {([lindex $column_x 3] - [lindex $column_x 0]) / 3}]
+foreach side {west east} sign {-1 1} {
+  set middle [add_buffer clk${side}_0 $tree_buffer [expr {$centre_x + $sign * $pitch / 2}] $trunk_y $net]
+  set pair_x [expr {$centre_x + $sign * $pitch}]
+  set pair [add_buffer clk${side}_1 $tree_buffer $pair_x $trunk_y $middle]
+  foreach offset {-1 1} {
+    set x [expr {$pair_x + $offset * $pitch / 2}]
+    set nearest [lindex $column_x 0]
+    foreach candidate $column_x {
+      if {abs($candidate - $x) < abs($nearest - $x)} {
+        set nearest $candidate
+      }
+    }
+    set column [lsearch $column_x $nearest]
+    set leaf [add_buffer clkcolumn_$column $tree_buffer $nearest $trunk_y $pair]
+    foreach iterm [dict get $columns $nearest] {
+      $iterm connect $leaf
+    }
+  }
+}
+
+# Legalize the trunk
+detailed_placement
+global_connect
+foreach inst [$block getInsts] {
+  if {[regexp {^clk(trunk|west|east|column|root)_} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+estimate_parasitics -placement
+
+# Measure the arrival at the tiles' registers
+# A tile's registers sit the tile's own mean insertion after its clk pin, as
+# the routed tile reports it.
+set summary [exec cat $::env(TILE_BUILD)/reports/6_final_summary.txt]
+if {![regexp {mean clock insertion SS ([0-9.]+) ps, FF ([0-9.]+) ps} $summary -> tile_ss tile_ff]} {
+  error "cts: the tile's final summary gives no mean insertion"
+}
+dict set tile_insertion SS $tile_ss
+dict set tile_insertion FF $tile_ff
+proc tile_arrival {tile_pins tile_insertion corner} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  foreach iterm $tile_pins {
+    set pin [sta::find_pin [[$iterm getInst] getName]/clk]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set total [expr {$total + [sta::time_sta_ui [dict get $times clk $corner]]}]
+  }
+  expr {$total / [llength $tile_pins] + [dict get $tile_insertion $corner]}
+}
+
+# Pad the root's branch to the tiles
+# Buffers go in one at a time between the trunk and the root's tree, until
+# the root's mean arrival is within half a buffer of the tiles' at SS.
+set ::clock_tree_built 1
+set pads 0
+set pad_net $root_tap
+set root_driver [$block findInst clkroot_0]
+while 1 {
+  set target [tile_arrival $tile_pins $tile_insertion SS]
+  set root [mean_clock_arrival clk SS]
+  puts [format "cts: %d pad buffers, root %.1f ps, tiles %.1f ps at SS" $pads $root $target]
+  if {$root >= $target - 8.0 || $pads >= 40} break
+  lassign [$root_driver getLocation] x y
+  set pad_net [add_buffer clkpad_$pads $pad_buffer [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + 2 * [ord::microns_to_dbu $row_height]}]] $pad_net]
+  [$root_driver findITerm A] disconnect
+  [$root_driver findITerm A] connect $pad_net
+  incr pads
+  detailed_placement
+  estimate_parasitics -placement
+}
+if {$pads >= 40} {
+  error "cts: 40 pad buffers do not bring the root to the tiles"
+}
+global_connect
+
+# Read the constraints against the built tree
+read_constraints constraints/rtr_fabric_flow.sdc
+check_constraints $build
+estimate_parasitics -placement
+puts "cts: after the tree"
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup at SS, then hold at SS and FF
+puts "cts: repairing setup"
+repair_timing -setup -repair_tns 100
+puts "cts: repairing hold"
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+global_connect
+check_supplies
+
+# Summarize the stage
+set reports $build/reports
+set report [open $reports/6_1_cts_summary.txt w]
+foreach corner {SS FF} {
+  puts $report [format "%s: tiles' registers %.1f ps, root's mean %.1f ps" $corner \
+    [tile_arrival $tile_pins $tile_insertion $corner] [mean_clock_arrival clk $corner]]
+}
+puts $report "pad buffers on the root branch: $pads"
+puts $report [format "SS setup WNS %.1f ps, TNS %.1f ps; FF hold WNS %.1f ps" \
+  [sta::worst_slack -corner SS -max] [sta::total_negative_slack -corner SS -max] [sta::worst_slack -corner FF -min]]
+puts $report "run time [expr {[clock seconds] - $started}] s"
+close $report
+puts [exec cat $reports/6_1_cts_summary.txt]
+report_clock_skew -setup > $reports/6_1_cts_skew.txt
+
+write_db $build/6_1_cts.odb
+puts "cts: wrote $build/6_1_cts.odb"

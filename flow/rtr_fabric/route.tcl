@@ -1,0 +1,68 @@
+# Fabric routing
+
+source flow/rtr_fabric/load.tcl
+read_db $build/6_1_cts.odb
+set_dont_use $dont_use_cells
+set started [clock seconds]
+set reports $build/reports
+
+# Read the constraints against the built tree
+set ::clock_tree_built 1
+read_constraints constraints/rtr_fabric_flow.sdc
+source flow/common/parasitics.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# Reserve routing resources
+# The root column is as dense as a tile, so M2 and M3 keep the tile's
+# reserve. Above the tiles only M7 is free, and the channels carry the mesh
+# links straight across, so M4 to M7 lose only a fifth.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.20
+
+# Route globally
+puts "route: global routing"
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $reports/6_2_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "route: after global routing"
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair with global route parasitics
+puts "route: repairing design and timing"
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/6_2_congestion_repair.rpt
+estimate_parasitics -global_routing
+global_connect
+check_supplies
+puts "route: after repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# Skip antenna repair
+# The ASAP7 technology and cell LEFs carry no antenna rules, so there is
+# nothing for repair_antennas to meet.
+check_antennas
+
+# Route in detail
+puts "route: detailed routing"
+detailed_route -output_drc $reports/6_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+set markers 0
+if {[file exists $reports/6_2_route_drc.rpt]} {
+  set markers [regexp -all -line {^violation type} [exec cat $reports/6_2_route_drc.rpt]]
+}
+puts "route: $markers DRC markers"
+
+write_db $build/6_2_route.odb
+puts "route: wrote $build/6_2_route.odb"
+set report [open $reports/6_2_route_summary.txt w]
+puts $report "DRC markers $markers after detailed routing"
+puts $report "run time [expr {[clock seconds] - $started}] s"
+close $report

@@ -51,7 +51,7 @@ flow-ci: tile-check
 # judges each level, and the project's own checks run on the final layouts.
 # Every step runs after a failure too, and the target fails if any did.
 SIGNOFF_JOBS ?= 8
-OWN_CHECKS = gatecheck-tile gatecheck-fabric layout-figures ir-maps
+OWN_CHECKS = gatecheck-tile gatecheck-fabric flat-timing clock-skew layout-figures ir-maps
 
 signoff:
 	$(MAKE) tile-final tile-views fabric-final
@@ -71,6 +71,7 @@ include flow/fabric.mk
 include scripts/gatecheck.mk
 include flow/backend.mk
 include scripts/layout.mk
+include scripts/flat.mk
 
 clean:
 	rm -rf build/*

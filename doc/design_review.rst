@@ -10,7 +10,7 @@ plan added three cases (R1 to R3). The plan was fixed for each finding. The
 table gives each finding's failing case, its severity, the fix or the reason
 for none, and the test or run that covers it. The result column gives the
 outcome of that test or run on the design as it stands. BT and BF are the
-sign-off bench runs of the tile and the fabric, and T3 and F2 are placement
+sign-off bench runs of the tile and the fabric, and T3, T6, F2 and F3 are
 runs of the run table.
 
 Serious findings
@@ -77,7 +77,10 @@ Serious findings
        slot write path is designed into the 232 ps that remain.
      - Tile timing at 630 ps (placement runs in the run records); flat timing
        on every ``clusterN_*`` path at SS.
-     - Tile placed at WNS +2.0 ps with these budgets (T3). Flat timing not run yet.
+     - Open. The routed tile misses setup by 12.2 ps at SS on ``local_rx_data``
+       (110 endpoints, T6), where the hold buffers for the -15 ps budget sit,
+       and flat timing misses the cluster paths by 11.0 ps at SS (324
+       endpoints) and 5.9 ps of hold at FF (24), F3.
    * - DR6
      - A clock trunk tapped along the west edge gives about 210 ps between
        column 0 and column 3 at SS, and the root's registers at the entry sit
@@ -87,17 +90,24 @@ Serious findings
        the tiles' insertion delay.
      - The project's skew script across the hierarchy at every corner; the
        top's ``clocks`` check.
-     - Not run yet: no clock tree is built.
+     - Flat skew 92.3 ps at SS and 42.1 ps at FF; the root's registers are
+       42 ps after the tiles' at SS once routed. The top's ``clocks`` check
+       passes (F3).
    * - DR7
      - With 300 ps in and 650 ps out, the mesh link kept 88 ps for wire, skew
        and OCV, below the 100 ps skew allowed, and with no hold budget the
        shortest FF path (about 68 ps) failed once the receiver's clock was
        43 ps late.
-     - 700 ps output and 300 ps input delay, ``-min -55`` on outputs and
+     - 680 ps output and 300 ps input delay, ``-min -55`` on outputs and
        ``-min 15`` on inputs, neighbouring tiles' clocks within 40 ps.
      - Flat timing setup at SS and hold at SS and FF on every mesh link; the
        tile's own timing with these budgets.
-     - Tile placed at WNS +2.0 ps with these budgets (T3); hold not yet repaired. Flat timing not run yet.
+     - Flat timing passes every mesh link: setup +114.5 ps at SS, hold
+       +102.0 ps at SS and +39.5 ps at FF over 21,136 endpoints, and
+       neighbouring tiles' means within 9.4 ps (F3). The 700 ps output delay
+       first chosen left a 20 ps window between SS setup and FF hold (T4), so
+       it is 680 ps. The tile alone still misses output hold by 6.5 ps on 81
+       outputs (T6).
    * - DR8
      - The kit reads 1.3% of drop for a 50 um bump grid at 1.6 W/mm2 and
        about 0.2% inside a block, so a 1.2% and 1.2% split starved the top,
@@ -107,7 +117,11 @@ Serious findings
        1.25 times), and both rails' bump grids centred on the die.
      - The ``ir`` check at both levels with the bumps as sources; IR maps for
        both rails.
-     - Not run yet: no routed layout.
+     - Tile met: 0.34% on VDD and 0.29% on VSS (T6). Top missed: 6.9% on VDD
+       and 5.9% on VSS in the north and south edge strips, and up to 5.6% in
+       the channel between the rows. Neither has a strap below M6 over a
+       tile's span, because M5 is kept for the link pins there (F3). The root
+       column reads 0.5% at most (``doc/images/ir_rtr_fabric_*.png``).
 
 Minor findings
 --------------
@@ -146,7 +160,8 @@ Minor findings
        cycles after a shift even with ``rst_n`` low. The specification
        requires the minimum reset after a shift.
      - The scan shift simulation, followed by a reset.
-     - Pass on the placed netlists of both levels. The pattern left the reset stages low, so a reset one edge short also passed.
+     - Pass on the final netlists of both levels (T6, F3). The pattern left the
+       reset stages low, so a reset one edge short also passed.
    * - The vertical port's transmit and receive bits cannot both cross the
        mirror straight. One track of jog is allowed.
      - The floorplan check (pin sides and offsets).
@@ -154,10 +169,11 @@ Minor findings
    * - 52% utilization applies to the finished layout, so the core is sized
        from the expected final area.
      - The floorplan check, and the utilization script on the final layout.
-     - Core sized for 51.5% expected final (T3); the final layout is not measured yet.
+     - Missed: 54.7% of the finished layout (T6). Scan, the tree and repair
+       added 30% to the synthesized area against the 18% allowed for.
    * - The top's size must come from the tile's die, not its core.
      - The top floorplan script (computed from the tile's abstract).
-     - Die 525.6 by 175.0 um from the tile's 116.5 by 78.6 um die (F2).
+     - Die 525.2 by 174.4 um from the routed tile's 116.4 by 78.3 um die (F3).
    * - The root's input rate depends on the cluster's answer time, which is
        now stated with the workload's payload length.
      - Fabric bench ``test=workload``.
@@ -201,4 +217,6 @@ Second review
        0 ps and the 15 ps clock offset, before synthesis.
      - The tile's functional SDC and its hold timing; flat timing on every
        ``clusterN_*`` path.
-     - In the tile SDC from the first synthesis. Hold at FF was -15.6 ps at placement, before hold repair (T3). Flat timing not run yet.
+     - Open. After the closure stage moved nine input registers to earlier
+       clock nets, five still miss hold at FF by up to 4.4 ps (T6). Flat
+       timing misses hold on the cluster paths by 5.9 ps at FF (F3).

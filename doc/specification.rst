@@ -342,6 +342,16 @@ routed tile's views, so that the root's AXI registers and the tiles' port
 registers share one mean arrival. Inside a tile the tree starts at the middle
 of the inner edge.
 
+The root's own tree is built first from the port, so that its clock gates'
+branches are balanced against its other registers, and the trunk's first
+buffer is then put ahead of it. Each tile's reset register stands in the root
+column beside the clock entry, not next to its tile, so the root's tree never
+reaches across the die. The reset wire to a tile has most of the cycle, since
+the tile's ``rst_n`` budget is 600 ps. The pad is a chain of BUFx4 set on
+placement estimates. Routed, the root's registers came out 42 ps after the
+tiles' at SS, within the skew limit but enough to cost hold on the row links
+in flat timing, so the pad should be set on routed parasitics.
+
 Power
 -----
 

@@ -74,4 +74,4 @@ stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched by the flow after synthesis"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"

@@ -1,0 +1,85 @@
+Routing and closure of the tile
+===============================
+
+The tile's back end is built by ``make tile-final tile-views``: the clock
+tree (``6_1_cts``), global and detailed routing with repair (``6_2_route``),
+the closure stage on the routed layout (``6_3_closure``), then fill, GDS and
+the hand-off views. Slacks below are sign-off's (``signoff run --only
+parasitics,slack``, one corner a session, parasitics extracted by sign-off)
+unless marked as the flow's own, which loads SS and FF in one session.
+
+T4, the first routed pass
+-------------------------
+
+T4 ran on the placed database of T3. Sign-off failed three groups of paths::
+
+   fail setup/func/SS: -0.056388 ns, local_rx_valid to
+     u_local_buffer.u_sum_slots.g_slot[2].u_gate.u_icg/ENA; 12 of 9678 endpoints miss
+   fail output_setup/func/SS: -0.031628 ns, west_tx_data[33]_reg/QN to west_tx_data[33]
+   fail output_hold/func/FF: -0.012263 ns, east_tx_data[3]_reg/QN to east_tx_data[3];
+     265 of 554 endpoints miss
+
+The gate of each local sum slot took ``local_rx_valid`` as its enable. The
+input arrives 630 ps after the mean register clock, and a gate's own clock
+runs about 150 ps ahead of its registers (124 ps against 270 ps at SS), so the
+gate's 70 ps setup could not be met by any placement. The RTL now opens the
+gate of the slot that the write pointer names in every cycle, and reads only
+the slot written in the previous cycle (specification, section Scan and
+clock gating).
+
+The mesh outputs had 889 - 27 - 700 = 162 ps from the clock to the pin at SS,
+and had to hold 55 ps at FF. An output path (SDFH, inverter, output buffer) is
+about twice as slow at SS as at FF, so the window between the two was about
+20 ps, less than one hold buffer. Repair either left the hold miss or broke
+setup with three buffers. The output delay is now 680 ps (specification,
+section Mesh links), which keeps 118 ps of the cycle for the link.
+
+T5, the new RTL and budgets
+---------------------------
+
+T5 rebuilt the tile from synthesis with both changes. Sign-off::
+
+   fail setup/func/SS: -0.030367 ns, west_tx_credit[1] to west_tx_data[81]_reg/D; 75 endpoints
+   fail output_setup/func/SS: -0.006633 ns; 6 endpoints
+   fail hold/func/FF: -0.02017 ns, local_rx_valid to
+     u_local_buffer.u_sum_slots.written[2]_reg/D; 15 endpoints
+   fail output_hold/func/FF: -0.007415 ns; 77 endpoints
+
+The hold misses sat at the local port's input registers (``written``, the
+write pointer, the credit counters and ``sum_valid``). The local input may
+change 15 ps before the mean edge, and OCV adds about 13 ps at FF. The tree
+clocks the 477 ungated registers 8 ps later than the gated ones at FF but not
+at SS (its delay buffers are LVT, the clock gates RVT), and these registers
+were 7 ps later still. Their setup at SS left no room for a hold buffer.
+Building the tree with ``-balance_levels`` changed nothing, and LVT clock
+gates moved the gated registers earlier at both corners and widened the gap.
+
+T6, the closure stage
+---------------------
+
+The closure stage (``flow/rtr_tile/eco.tcl`` with
+``flow/rtr_tile/eco_early_clock.tcl``) moves each input register that misses
+hold at FF, and lacks the setup for a buffer, to the nearest net of its own
+tree driven 5 to 20 ps before the mean. Nine registers moved, to nets at
+131.6 and 134.1 ps against a mean of 146.3 ps at FF. One round of setup
+repair (sizing only) and hold repair followed on extracted parasitics.
+
+Read back from disk, the detailed router routed every net again from the
+incremental guides. With the old wires in place it marked over a million
+shorts and crashed, so the stage now clears every signal wire first. The
+second attempt routed 31,471 nets to 0 markers in 39 minutes on 8 threads.
+
+===================================== ========== ========== ==========
+figure                                T4         T5         T6
+===================================== ========== ========== ==========
+cells (without taps and fill)         30,891     31,886     32,197
+utilization (cells and taps)          53.4%      54.5%      54.7%
+setup WNS, flow's own, SS (ps)        -59.6      -20.4      -3.7
+hold WNS, flow's own, FF (ps)         -15.3      -24.1      -8.6
+router markers after detailed route   0          0          0
+mean clock insertion SS / FF (ps)     248 / 143  254 / 146  255 / 146
+===================================== ========== ========== ==========
+
+The checker run after fill marks 350 to 409 spacing markers in every run,
+and sign-off's DRC deck passes T5's GDS, so the checker's count is kept as an
+upper bound only.

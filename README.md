@@ -10,45 +10,64 @@ top, `rtr_fabric`, holds the root unit at the west end.
 
 ![Placed fabric: root column at the west, eight tiles, row 1 mirrored](doc/images/rtr_fabric_placed.png)
 
-The design is **not signed off**. Both levels are placed at the real clock,
-and the tile has had a first routed pass (T4: WNS -19.2 ps at SS, hold -25.1 ps
-at FF, 405 markers after fill). The top's clock tree and routing and the whole
-sign-off run are still open (see [Status](#status)).
+The design is **not signed off**. Both levels run from RTL to GDS, and a
+whole `signoff` run has been made at each level: the tile ends `SIGNOFF
+OPEN` (26 checks pass, setup and hold miss by a few ps, T6), and the top
+misses setup on the cluster inputs, static IR drop in its edge strips and a
+few slews (F3). Every miss is a row of `signoff/pending` with its figure and
+cause, and [Status](#status) lists them.
 
 ## Targets and results
 
-Figures name the run that made them (the run table is `runs/index.rst`; `BT`
-and `BF` are the benches' sign-off runs of the commit that carries this file).
+Figures name the run that made them (the run table is `runs/index.rst`; T6
+is the routed tile and F3 the routed top built on it). Slacks are sign-off's,
+one corner a session with its own extracted parasitics.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, SS with OCV | 889 ps | tile WNS +2.0 ps, top +43.8 ps (placed, ideal clock) | T3, F2 |
-| hold, SS and FF | 8 ps uncertainty | tile -15.6 ps at FF before hold repair; top +0.1 ps | T3, F2 |
-| scan shift mode | 10 ns | constraints pass the early sign-off | T3, F2 |
-| tile throughput | 1.0 flit per cycle per port | `port_flits_per_cycle` 1.000 | BT |
-| root throughput | 1.0 beat per cycle | `axis_beats_per_cycle` 1.00 | BF |
-| tile size | about 27,000 cells | 24,835 synthesized, 25,925 placed (`MERGE_ENTRIES` = 4) | T3 |
-| top size | about 14,000 own cells | 12,182 synthesized, 14,628 placed | F2 |
-| tile utilization | 52% of the finished layout | 47.3% placed, 51.5% expected after tree and repair | T3 |
-| tile outline | about 3:2 | core 114.3 x 76.4 um (1.50) | T3 |
-| top channels | at most 10 um | 9.72 to 9.91 um | F2 |
-| SLVT share | at most 28% | tile 18.7%, top 7.0% | T3, F2 |
-| skew across the hierarchy | 100 ps | not measured yet | |
-| static IR drop per rail | 3% at 1.25x virus power | not measured yet | |
+| clock, SS with OCV | 889 ps | tile -12.2 ps (110 endpoints); top -34.8 ps on the cluster inputs | T6, F3 |
+| hold, SS and FF | 8 ps uncertainty | tile -6.5 ps at FF (81 mesh outputs) and -4.4 ps (5 local inputs); top +2.6 ps | T6, F3 |
+| flat timing, both levels | no negative slack | mesh links +114.5 ps setup, +39.5 ps hold at FF; cluster -11.0 ps setup, -5.9 ps hold; root -15.2 ps hold at SS | F3 |
+| skew across the hierarchy | 100 ps, neighbours 40 ps | 92.3 ps at SS, 42.1 ps at FF; neighbours within 9.4 ps | F3 |
+| tile throughput | 1.0 flit per cycle per port | `port_flits_per_cycle` 1.000 | T6 run |
+| root throughput | 1.0 beat per cycle | `axis_beats_per_cycle` 1.00 | F3 run |
+| coverage | 90% of lines and branches | tile 100% and 100%, fabric 99.4% and 98.5% | T6, F3 runs |
+| tile size | about 27,000 cells | 24,749 synthesized, 32,197 routed (`MERGE_ENTRIES` = 4) | T6 |
+| top size | about 14,000 own cells | 19,905 routed, with the clock trunk, pads and repair | F3 |
+| tile utilization | 52% of the finished layout | 54.7% | T6 |
+| tile outline | about 3:2 | core 114.2 x 76.1 um (1.50) | T6 |
+| top channels | at most 10 um | 9.72 to 9.87 um, die 525.2 x 174.4 um | F3 |
+| SLVT share | at most 28% | tile 9.9%, top 9.2% | T6, F3 |
+| power, workload run at TT | | tile 12.97 mW, fabric 108.2 mW | T6, F3 |
+| static IR drop per rail | 0.7% tile, 1.7% top | tile 0.34% VDD, 0.29% VSS; top 6.9% VDD, 5.9% VSS | T6, F3 |
+| DRC and LVS | none | deck and LVS pass at both levels | T6, F3 |
+
+IR drop maps of both rails are in `doc/images/ir_*.png`, drawn by
+`scripts/ir_map.py` from the `ir` check's voltage files.
 
 ## Status
 
 Closed at this commit: the specification and interface (`doc/`), two Murphi
 protocol models, a Python reference model with its unit tests, the RTL of both
 levels, a testbench for each level written from the specification, the
-constraints of both modes at both levels, and each level's flow through
-placement on its designed floorplan, with the early sign-off passing on both.
+constraints of both modes at both levels, and each level's flow from RTL to
+GDS with its hand-off views. Scan shift through all 34 chains and the
+four-state reset simulation pass on the final netlists of both levels.
 
-Open: closure of the routed tile (T4), the top's clock tree and routing, GDS,
-hand-off views from a signed-off tile, the
-whole `signoff` run at both levels, power and IR drop, the project's own skew
-and flat-timing scripts, coverage, and RTL freeze. The open sign-off items are
-listed in `signoff/pending` as they are found.
+Open, each a row of `signoff/pending`:
+
+- The tile's local inputs: the -15 ps hold budget needs hold buffers that the
+  setup at SS can't afford on `local_rx_data`, and five control registers
+  still miss hold after the closure stage moved nine to earlier clock nets.
+- The tile's mesh outputs miss hold at FF by up to 6.5 ps on 81 outputs.
+- The top's edge strips and the channel between the rows have no strap below
+  M6 over a tile's span, because M5 is kept free for the link pins, so their
+  rails drop up to 6.9%.
+- The root's registers sit 42 ps after the tiles' once routed (flat timing),
+  since the root branch's pad was set on placement estimates.
+- The tile's utilization is 54.7% against 52%.
+- RTL freeze is not declared: the closure of the local port may still call
+  for an RTL change.
 
 ## Tools
 
@@ -66,12 +85,23 @@ make test
 ```
 
 This runs the reference model's unit tests, `signoff run --only
-lock,design,bench,mutants` at both levels, the tile's flow through placement
+lock,design,bench,coverage,mutants` at both levels, the tile's flow through placement
 with its floorplan and scan check, and `signoff run --early` on the placed tile
 and on the top's netlist. `.ci/run` runs it from a clean checkout.
 
 Other targets: `make model` (the Murphi models, outside CI), `make tile-place`
-and `make fabric-place` (each level through placement), `make pictures`.
+and `make fabric-place` (each level through placement), `make tile-final
+tile-views` and `make fabric-final` (each level to GDS, with the tile's LEF,
+Liberty per corner, netlist, SPEF and SDC in `build/rtr_tile/views`), and
+`make pictures`.
+
+`make signoff` builds both levels to GDS, runs `signoff run --record` on
+each, then the project's own checks: scan shift and four-state reset on the
+final netlists (`gatecheck-*`), flat timing and skew across the hierarchy
+(`flat-timing`, `clock-skew`), layout figures (`layout-figures`) and the IR
+maps (`ir-maps`). From an empty `build/` it takes about 2.5 hours on 8
+threads; this was summed from the stages as they ran, not timed as one
+command.
 
 ## Layout of the repository
 

@@ -58,7 +58,7 @@ signoff:
 	status=0; \
 	$(SIGNOFF) run signoff/rtr_tile.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(SIGNOFF) run signoff/rtr_fabric.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) -k -j3 $(OWN_CHECKS) || status=1; \
 	exit $$status
 
 # Pictures for the documents, generated from the flows' own pictures

@@ -10,6 +10,7 @@ rtr_fabric,excepted_endpoints,0
 rtr_fabric,exceptions,2
 rtr_fabric,hold_slack_ns,0.002564
 rtr_fabric,period_ns,0.889
+rtr_fabric,power_mw,108.173
 rtr_fabric,setup_slack_ns,-0.034776
 rtr_fabric,synth_cells,12182
 rtr_fabric,timed_endpoints,21168

@@ -32,9 +32,10 @@ Fabric (F3)
 
 The first whole run read ``[power] workload`` without the fabric bench's seed
 and stopped ``power`` and ``ir`` with an error. Run again on the same layout
-with ``test=workload,seed=1``, ``power`` reads 108.2 mW at TT (each tile
-counted with its own 12.97 mW) and ``ir`` fails. DRC took 28 minutes of the
-run.
+with ``test=workload,seed=1`` and the pending rows in place, the verdict is
+``SIGNOFF OPEN``: 26 checks pass, and ``ir``, ``slack``, ``electrical`` and
+``levels`` are open. ``power`` reads 108.2 mW at TT, each tile counted with
+its own 12.97 mW. The run took 27 minutes on 10 cores, 25 of them in DRC.
 
 ============================ ===================================================
 item                         result

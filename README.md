@@ -11,11 +11,12 @@ top, `rtr_fabric`, holds the root unit at the west end.
 ![Placed fabric: root column at the west, eight tiles, row 1 mirrored](doc/images/rtr_fabric_placed.png)
 
 The design is **not signed off**. Both levels run from RTL to GDS, and a
-whole `signoff` run has been made at each level: the tile ends `SIGNOFF
-OPEN` (26 checks pass, setup and hold miss by a few ps, T6), and the top
-misses setup on the cluster inputs, static IR drop in its edge strips and a
-few slews (F3). Every miss is a row of `signoff/pending` with its figure and
-cause, and [Status](#status) lists them.
+whole `signoff` run has been made at each level. Both end `SIGNOFF OPEN`:
+the tile passes 26 checks and misses setup and hold by a few ps (T6), and
+the top passes 26 and misses setup on the cluster inputs, static IR drop in
+its edge strips and row channel, a few slews, and the tile's own sign-off
+(F3). Every miss is a row of `signoff/pending` with its figure and cause, and
+[Status](#status) lists them.
 
 ## Targets and results
 
@@ -99,9 +100,11 @@ Liberty per corner, netlist, SPEF and SDC in `build/rtr_tile/views`), and
 each, then the project's own checks: scan shift and four-state reset on the
 final netlists (`gatecheck-*`), flat timing and skew across the hierarchy
 (`flat-timing`, `clock-skew`), layout figures (`layout-figures`) and the IR
-maps (`ir-maps`). From an empty `build/` it takes about 2.5 hours on 8
-threads; this was summed from the stages as they ran, not timed as one
-command.
+maps (`ir-maps`). From an empty `build/` it takes about 3.5 hours on 8
+threads: about 100 minutes for the tile (42 of them in detailed routing and
+39 in the closure stage), 30 for the top, 40 for the two sign-off runs and 25
+for the project's own checks. These times were summed from the stages as they
+ran for T6 and F3; `make signoff` was not timed as one command.
 
 ## Layout of the repository
 

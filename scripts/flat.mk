@@ -16,12 +16,12 @@ FLAT_PHYSICAL_CELLS = TAPCELL* FILLER* DECAP*
 FLAT_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 FLAT_STA = sta -no_init -no_splash -threads $(FLAT_THREADS) -exit
 
-# Development inputs
-# The top is placed but not routed and has no clock tree yet, and the tile
-# views are the previous routed ones. Without the top's SPEF every figure is
-# an estimate, which the reports say.
+# Estimate before the top is routed
+# The top's placed database has no clock tree and no SPEF, so every figure
+# of these targets is an estimate, which the reports say. The tile's views
+# are its routed ones.
 FLAT_DEV = FLAT_BUILD=build/flat_dev FLAT_TOP_DB=build/rtr_fabric/5_place.odb FLAT_TOP_SPEF= \
-  FLAT_REQUIRE_SPEF=0 FLAT_TILE_VIEWS=build/tile_backend/run/views
+  FLAT_REQUIRE_SPEF=0 FLAT_TILE_VIEWS=build/rtr_tile/views
 
 FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_VIEWS)/rtr_tile.v \
   $(foreach corner,$(FLAT_CORNERS),$(FLAT_TILE_VIEWS)/rtr_tile_$(corner).spef) \

@@ -19,6 +19,15 @@ TILE_CLOSURE_EDITS ?= flow/rtr_tile/eco_early_clock.tcl
 TILE_CLOSURE_ENV = TILE_BUILD=$(TILE_BUILD) TILE_ECO_BUILD=$(TILE_BUILD) ECO_PARASITICS=$(TILE_BUILD)/none \
   ECO_EDITS="$(TILE_CLOSURE_EDITS)" ECO_ROUNDS=1 ECO_SOURCE=$(TILE_BUILD)/6_2_route.odb ECO_TARGET=$(TILE_BUILD)/6_3_closure.odb
 
+# Port window stage on the closed tile
+# Single-corner reports, like sign-off's, plan threshold swaps and hold
+# buffers for the ports' setup and hold window, which the two-corner repair
+# misreads, and the ECO stage applies them without repair of its own.
+TILE_WINDOW := $(TILE_BUILD)/window
+TILE_WINDOW_ENV = TILE_BUILD=$(TILE_BUILD) TILE_ECO_BUILD=$(TILE_BUILD) ECO_PARASITICS=$(TILE_WINDOW) \
+  ECO_EDITS="$$(ls $(TILE_WINDOW)/edits_*.tcl)" ECO_ROUNDS=0 ECO_SOURCE=$(TILE_BUILD)/6_3_closure.odb \
+  ECO_TARGET=$(TILE_BUILD)/6_4_window.odb
+
 TILE_BACKEND_INPUTS := flow/common/platform.tcl flow/common/libraries.tcl flow/common/checks.tcl \
   flow/common/parasitics.tcl flow/rtr_tile/settings.tcl constraints/rtr_tile_flow.sdc
 
@@ -34,11 +43,12 @@ define tile_backend_run
   echo "$(2): $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: tile-cts tile-route tile-closure tile-final tile-views tile-eco
+.PHONY: tile-cts tile-route tile-closure tile-window tile-final tile-views tile-eco
 
 tile-cts: $(TILE_BUILD)/6_1_cts.odb
 tile-route: $(TILE_BUILD)/6_2_route.odb
 tile-closure: $(TILE_BUILD)/6_3_closure.odb
+tile-window: $(TILE_BUILD)/6_4_window.odb
 tile-final: $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/reports/6_final_cells.png
 tile-views: $(TILE_VIEWS)/rtr_tile.lef $(TILE_VIEWS)/rtr_tile.v $(TILE_VIEWS)/rtr_tile.sdc \
   $(foreach corner,SS TT FF,$(TILE_VIEWS)/rtr_tile_$(corner).lib $(TILE_VIEWS)/rtr_tile_$(corner).spef)
@@ -63,10 +73,38 @@ $(TILE_BUILD)/6_3_closure.odb: $(TILE_BUILD)/stamps/6_3_closure.sha256
 	$(call tile_backend_run,$(TILE_BUILD),6_3_closure,flow/rtr_tile/eco.tcl,$(TILE_CLOSURE_ENV))
 	@cat $(TILE_BUILD)/reports/6_eco_summary.txt
 
+# Port window plan and its ECO
+TILE_WINDOW_SCRIPTS := flow/rtr_tile/window.sh flow/rtr_tile/window.tcl flow/rtr_tile/window_plan.py \
+  flow/rtr_tile/window_extract.tcl constraints/rtr_tile_func.sdc constraints/rtr_tile_shift.sdc
+$(eval $(call tile_stamp,6_4_plan,$(TILE_BUILD)/6_3_closure.odb $(TILE_WINDOW_SCRIPTS) flow/common/platform.tcl))
+$(TILE_WINDOW)/edits_1.tcl $(TILE_WINDOW)/edits_2.tcl $(TILE_WINDOW)/edits_3.tcl &: $(TILE_BUILD)/stamps/6_4_plan.sha256
+	@mkdir -p $(TILE_BUILD)/logs
+	THREADS=$(TILE_BACKEND_THREADS) flow/rtr_tile/window.sh $(TILE_BUILD)/6_3_closure.odb $(TILE_WINDOW) > $(TILE_BUILD)/logs/6_4_plan.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/6_4_plan.log; exit 1; }
+	@grep "^window_plan: round\|^window: final" $(TILE_BUILD)/logs/6_4_plan.log
+
+$(eval $(call tile_stamp,6_4_window,$(foreach round,1 2 3,$(TILE_WINDOW)/edits_$(round).tcl) flow/rtr_tile/eco.tcl $(TILE_BACKEND_INPUTS)))
+$(TILE_BUILD)/6_4_window.odb: $(TILE_BUILD)/stamps/6_4_window.sha256
+	$(call tile_backend_run,$(TILE_BUILD),6_4_window,flow/rtr_tile/eco.tcl,$(TILE_WINDOW_ENV))
+	@cat $(TILE_BUILD)/reports/6_eco_summary.txt
+
+# Threshold swaps on the rerouted tile
+# The ECO's full reroute moves the window by a few ps, so a second plan on
+# the routed layout swaps cells only, which keeps every wire.
+TILE_SWAP := $(TILE_BUILD)/swap
+$(eval $(call tile_stamp,6_5_plan,$(TILE_BUILD)/6_4_window.odb $(TILE_WINDOW_SCRIPTS) flow/common/platform.tcl))
+$(TILE_SWAP)/edits_1.tcl $(TILE_SWAP)/edits_2.tcl $(TILE_SWAP)/edits_3.tcl &: $(TILE_BUILD)/stamps/6_5_plan.sha256
+	@mkdir -p $(TILE_BUILD)/logs
+	WINDOW_SWAPS_ONLY=1 THREADS=$(TILE_BACKEND_THREADS) flow/rtr_tile/window.sh $(TILE_BUILD)/6_4_window.odb $(TILE_SWAP) > $(TILE_BUILD)/logs/6_5_plan.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/6_5_plan.log; exit 1; }
+	@grep "^window_plan: round\|^window: final" $(TILE_BUILD)/logs/6_5_plan.log
+
+$(eval $(call tile_stamp,6_5_swap,$(foreach round,1 2 3,$(TILE_SWAP)/edits_$(round).tcl) $(TILE_BUILD)/6_4_window.odb flow/rtr_tile/swap.tcl))
+$(TILE_BUILD)/6_5_swap.odb: $(TILE_BUILD)/stamps/6_5_swap.sha256
+	$(call tile_backend_run,$(TILE_BUILD),6_5_swap,flow/rtr_tile/swap.tcl,SWAP_SOURCE=$(TILE_BUILD)/6_4_window.odb SWAP_TARGET=$@ SWAP_EDITS="$$(ls $(TILE_SWAP)/edits_*.tcl)")
+
 # Fill, checks, final database, DEF and GDS, for the tile and for its ECO
-$(eval $(call tile_stamp,6_final,$(TILE_BUILD)/6_3_closure.odb flow/rtr_tile/finish.tcl flow/common/stream.tcl $(TILE_BACKEND_INPUTS)))
+$(eval $(call tile_stamp,6_final,$(TILE_BUILD)/6_5_swap.odb flow/rtr_tile/finish.tcl flow/common/stream.tcl $(TILE_BACKEND_INPUTS)))
 $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/stamps/6_final.sha256
-	$(call tile_backend_run,$(TILE_BUILD),6_final,flow/rtr_tile/finish.tcl,TILE_BUILD=$(TILE_BUILD) TILE_ROUTED_DB=$(TILE_BUILD)/6_3_closure.odb)
+	$(call tile_backend_run,$(TILE_BUILD),6_final,flow/rtr_tile/finish.tcl,TILE_BUILD=$(TILE_BUILD) TILE_ROUTED_DB=$(TILE_BUILD)/6_5_swap.odb)
 	@cat $(TILE_BUILD)/reports/6_final_summary.txt
 
 $(TILE_ECO_BUILD)/6_final.gds: $(TILE_ECO_BUILD)/6_2_route.odb flow/rtr_tile/finish.tcl flow/common/stream.tcl $(TILE_BACKEND_INPUTS)

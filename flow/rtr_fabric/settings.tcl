@@ -20,11 +20,14 @@ set pin_depth 0.3
 
 # Power grid
 set rail_width 0.018
+set strap_m3 {0.09 0.63 2.16}
+set strap_m4 {0.408 0.216}
 set strap_m5 {0.12 0.072 2.16}
 set strap_m6 {0.288 0.096 2.7}
 set strap_m7 {0.544 0.128 10.8}
 set strap_top_width 1.6
 set strap_top_pitch 10.0
+set end_pin_margin 1.0
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 set bump_pitch 50.0

@@ -66,7 +66,12 @@ $(FABRIC_BUILD)/6_2_route.odb: $(FABRIC_BUILD)/6_1_cts.odb flow/rtr_fabric/route
 	$(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/6_2_route.log flow/rtr_fabric/route.tcl > /dev/null
 	@cat $(FABRIC_BUILD)/reports/6_2_route_summary.txt
 
-$(FABRIC_BUILD)/6_final.gds: $(FABRIC_BUILD)/6_2_route.odb flow/rtr_fabric/finish.tcl flow/common/stream.tcl $(TILE_FINAL_GDS)
+# Threshold swaps on the routed top, which keep every wire
+$(FABRIC_BUILD)/6_3_swap.odb: $(FABRIC_BUILD)/6_2_route.odb flow/rtr_tile/swap.tcl flow/rtr_fabric/swaps.tcl
+	SWAP_SOURCE=$< SWAP_TARGET=$@ SWAP_EDITS=flow/rtr_fabric/swaps.tcl THREADS=$(FABRIC_THREADS) \
+	  openroad -no_init -exit -log $(FABRIC_BUILD)/logs/6_3_swap.log flow/rtr_tile/swap.tcl > /dev/null
+
+$(FABRIC_BUILD)/6_final.gds: $(FABRIC_BUILD)/6_3_swap.odb flow/rtr_fabric/finish.tcl flow/common/stream.tcl $(TILE_FINAL_GDS)
 	TILE_GDS=$(TILE_FINAL_GDS) $(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/6_final.log flow/rtr_fabric/finish.tcl > /dev/null
 	@cat $(FABRIC_BUILD)/reports/6_final_summary.txt
 

@@ -13,7 +13,7 @@ set db [ord::get_db]
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 set tree_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
-set pad_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+set pad_buffer [$db findMaster BUFx4_ASAP7_75t_SL]
 
 # Find the tile clock pins and the top's own sinks
 set tile_pins {}
@@ -173,17 +173,28 @@ proc tile_arrival {tile_pins tile_insertion corner} {
 }
 
 # Pad the root's branch to the tiles
-# Buffers go in one at a time between the trunk and the root's tree, until
-# the root's mean arrival is within half a buffer of the tiles' at SS.
+# Once routed, the root's registers ran 43 ps later against the tiles' at SS
+# than this estimate showed (run F3, flat timing), so the aim allows for
+# that. The cluster ports' budgets count from the root's registers, and the
+# root is aimed 16 ps after the tiles at SS, which leaves it about level with
+# them at FF, because the SLVT pads change less from FF to SS than the tiles'
+# tree does. Whole pads go in between the trunk and the root's tree until
+# the root is within half a pad of the aim, and then pads are swapped to
+# LVT, about 4 ps each at SS, until it is within 2 ps.
+set root_late_allowance 43.0
+set root_lag_ss 16.0
+set half_pad 13.0
+set slow_pad [$db findMaster BUFx4_ASAP7_75t_L]
 set ::clock_tree_built 1
 set pads 0
 set pad_net $root_tap
 set root_driver [$block findInst clkroot_0]
 while 1 {
   set target [tile_arrival $tile_pins $tile_insertion SS]
+  set aim [expr {$target - $root_late_allowance + $root_lag_ss}]
   set root [mean_clock_arrival clk SS]
-  puts [format "cts: %d pad buffers, root %.1f ps, tiles %.1f ps at SS" $pads $root $target]
-  if {$root >= $target - 8.0 || $pads >= 40} break
+  puts [format "cts: %d pad buffers, root %.1f ps, aim %.1f ps, tiles %.1f ps at SS" $pads $root $aim $target]
+  if {$root >= $aim - $half_pad || $pads >= 40} break
   lassign [$root_driver getLocation] x y
   set pad_net [add_buffer clkpad_$pads $pad_buffer [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + 2 * [ord::microns_to_dbu $row_height]}]] $pad_net]
   [$root_driver findITerm A] disconnect
@@ -191,6 +202,14 @@ while 1 {
   incr pads
   detailed_placement
   estimate_parasitics -placement
+}
+set swapped 0
+while {$root < $aim - 2.0 && $swapped < $pads} {
+  [$block findInst clkpad_$swapped] swapMaster $slow_pad
+  incr swapped
+  estimate_parasitics -placement
+  set root [mean_clock_arrival clk SS]
+  puts [format "cts: %d pads in LVT, root %.1f ps, aim %.1f ps at SS" $swapped $root $aim]
 }
 if {$pads >= 40} {
   error "cts: 40 pad buffers do not bring the root to the tiles"
@@ -223,7 +242,7 @@ foreach corner {SS FF} {
   puts $report [format "%s: tiles' registers %.1f ps, root's mean %.1f ps" $corner \
     [tile_arrival $tile_pins $tile_insertion $corner] [mean_clock_arrival clk $corner]]
 }
-puts $report "pad buffers on the root branch: $pads"
+puts $report "pad buffers on the root branch: $pads, $swapped of them LVT"
 puts $report [format "SS setup WNS %.1f ps, TNS %.1f ps; FF hold WNS %.1f ps" \
   [sta::worst_slack -corner SS -max] [sta::total_negative_slack -corner SS -max] [sta::worst_slack -corner FF -min]]
 puts $report "run time [expr {[clock seconds] - $started}] s"

@@ -31,9 +31,11 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair with global route parasitics
+# Slew is repaired to 15% inside the limit, because the extracted wires gave
+# the root's scan enable branch up to 7% more slew than these estimates (run F3).
 puts "route: repairing design and timing"
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 15
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement

@@ -10,8 +10,8 @@ plan added three cases (R1 to R3). The plan was fixed for each finding. The
 table gives each finding's failing case, its severity, the fix or the reason
 for none, and the test or run that covers it. The result column gives the
 outcome of that test or run on the design as it stands. BT and BF are the
-sign-off bench runs of the tile and the fabric, and T3, T6, F2 and F3 are
-runs of the run table.
+sign-off bench runs of the tile and the fabric, and T3, T6, T7, F2, F3 and
+F4 are runs of the run table.
 
 Serious findings
 ----------------
@@ -77,10 +77,11 @@ Serious findings
        slot write path is designed into the 232 ps that remain.
      - Tile timing at 630 ps (placement runs in the run records); flat timing
        on every ``clusterN_*`` path at SS.
-     - Open. The routed tile misses setup by 12.2 ps at SS on ``local_rx_data``
-       (110 endpoints, T6), where the hold buffers for the -15 ps budget sit,
-       and flat timing misses the cluster paths by 11.0 ps at SS (324
-       endpoints) and 5.9 ps of hold at FF (24), F3.
+     - Open. The tile meets setup at SS by 0.2 ps (T7, after the port window
+       stages), but flat timing misses the cluster paths by 39.6 ps at SS
+       (2,800 endpoints) and the top's sign-off by 23.1 ps (451), F4. The sum
+       slots' gated clock runs 43 ps before the tile's mean at SS and 25 ps
+       after it at FF, so the local inputs carry hold buffers at both levels.
    * - DR6
      - A clock trunk tapped along the west edge gives about 210 ps between
        column 0 and column 3 at SS, and the root's registers at the entry sit
@@ -90,9 +91,9 @@ Serious findings
        the tiles' insertion delay.
      - The project's skew script across the hierarchy at every corner; the
        top's ``clocks`` check.
-     - Flat skew 92.3 ps at SS and 42.1 ps at FF; the root's registers are
-       42 ps after the tiles' at SS once routed. The top's ``clocks`` check
-       passes (F3).
+     - Flat skew 72.3 ps at SS and 52.5 ps at FF; the root's registers are
+       2.5 ps before the tiles' at SS and 12.3 ps before them at FF. The top's
+       ``clocks`` check passes (F4).
    * - DR7
      - With 300 ps in and 650 ps out, the mesh link kept 88 ps for wire, skew
        and OCV, below the 100 ps skew allowed, and with no hold budget the
@@ -102,12 +103,12 @@ Serious findings
        ``-min 15`` on inputs, neighbouring tiles' clocks within 40 ps.
      - Flat timing setup at SS and hold at SS and FF on every mesh link; the
        tile's own timing with these budgets.
-     - Flat timing passes every mesh link: setup +114.5 ps at SS, hold
-       +102.0 ps at SS and +39.5 ps at FF over 21,136 endpoints, and
-       neighbouring tiles' means within 9.4 ps (F3). The 700 ps output delay
+     - Flat timing passes every mesh link: setup +127.9 ps at SS, hold
+       +111.2 ps at SS and +43.4 ps at FF over 21,136 endpoints, and
+       neighbouring tiles' means within 11.6 ps (F4). The 700 ps output delay
        first chosen left a 20 ps window between SS setup and FF hold (T4), so
-       it is 680 ps. The tile alone still misses output hold by 6.5 ps on 81
-       outputs (T6).
+       it is 680 ps. The tile alone meets output hold since the port window
+       stages (T7).
    * - DR8
      - The kit reads 1.3% of drop for a 50 um bump grid at 1.6 W/mm2 and
        about 0.2% inside a block, so a 1.2% and 1.2% split starved the top,
@@ -117,11 +118,11 @@ Serious findings
        1.25 times), and both rails' bump grids centred on the die.
      - The ``ir`` check at both levels with the bumps as sources; IR maps for
        both rails.
-     - Tile met: 0.34% on VDD and 0.29% on VSS (T6). Top missed: 6.9% on VDD
-       and 5.9% on VSS in the north and south edge strips, and up to 5.6% in
-       the channel between the rows. Neither has a strap below M6 over a
-       tile's span, because M5 is kept for the link pins there (F3). The root
-       column reads 0.5% at most (``doc/images/ir_rtr_fabric_*.png``).
+     - Met. Tile 0.34% on VDD and 0.29% on VSS (T7). Top 0.58% on VDD and
+       0.80% on VSS, worst at the tiles' M7 pins (F4), after F3 read 6.9% and
+       5.9% in the edge strips and the row channel. M4 straps now run along
+       those bands, tied to the rails by M3 straps
+       (``doc/images/ir_rtr_fabric_*.png``).
 
 Minor findings
 --------------
@@ -160,7 +161,7 @@ Minor findings
        cycles after a shift even with ``rst_n`` low. The specification
        requires the minimum reset after a shift.
      - The scan shift simulation, followed by a reset.
-     - Pass on the final netlists of both levels (T6, F3). The pattern left the
+     - Pass on the final netlists of both levels (T7, F4). The pattern left the
        reset stages low, so a reset one edge short also passed.
    * - The vertical port's transmit and receive bits cannot both cross the
        mirror straight. One track of jog is allowed.
@@ -169,7 +170,7 @@ Minor findings
    * - 52% utilization applies to the finished layout, so the core is sized
        from the expected final area.
      - The floorplan check, and the utilization script on the final layout.
-     - Missed: 54.7% of the finished layout (T6). Scan, the tree and repair
+     - Missed: 54.8% of the finished layout (T7). Scan, the tree and repair
        added 30% to the synthesized area against the 18% allowed for.
    * - The top's size must come from the tile's die, not its core.
      - The top floorplan script (computed from the tile's abstract).
@@ -217,6 +218,6 @@ Second review
        0 ps and the 15 ps clock offset, before synthesis.
      - The tile's functional SDC and its hold timing; flat timing on every
        ``clusterN_*`` path.
-     - Open. After the closure stage moved nine input registers to earlier
-       clock nets, five still miss hold at FF by up to 4.4 ps (T6). Flat
-       timing misses hold on the cluster paths by 5.9 ps at FF (F3).
+     - Open. After the closure and port window stages, five registers fed
+       by ``local_rx_valid`` still miss hold at FF by up to 1.8 ps (T7).
+       Flat timing meets hold on the cluster paths, +1.1 ps at FF (F4).

@@ -16,8 +16,10 @@ T3    tile    4         place   +2.0     0         -15.6     n/a      n/a   4,09
 T4    tile    4         route   -56.4    -0.201    -12.3     0        0     4,634.3      Routing and closure of the tile
 T5    tile    4         route   -30.4    -0.521    -20.2     0        0     4,702.9      Routing and closure of the tile
 T6    tile    4         final   -12.2    -0.318    -6.5      0        0     4,725.8      Routing and closure of the tile
+T7    tile    4         final   +0.2     0         -1.8      0        0     4,730.8      Routing and closure of the tile
 F1    fabric  6         place   -606     n/a       n/a      n/a      n/a   n/a          First synthesis of the fabric top
 F2    fabric  4         place   +43.8    0         +0.1      n/a      n/a   2,204        First synthesis of the fabric top
+F3    fabric  4         final   -34.8    n/a       +2.6      0        0     2,454.8      Clock tree and routing of the fabric
 ===== ======= ========= ======= ======== ========= ========= ======== ===== ============ ===========================
 
 T1 and F1 ran on RTL that has since changed and can't be rebuilt from this

@@ -62,3 +62,56 @@ endpoints), which carry the tile's own miss on ``local_rx_data`` (T6,
 -12.2 ps) plus the strip buffer. Sign-off also finds 13 to 29 scan enable
 pins of the root's result skid over the 320 ps slew limit (up to 344 ps at
 FF), which the routing stage's repair did not reach. Neither cause was examined further in this run.
+
+F4, the new grid and the root's pad on the T7 tile
+--------------------------------------------------
+
+F4 rebuilds the top from the power grid on T7's views with three changes:
+
+- The grid feeds the edge strips and the row channel by a pair of 0.408 um
+  M4 straps in each, tied to the rails by M3 straps every 2.16 um, and M5 is
+  blocked only over each tile end's pin span.
+- The root's pad aims 16 ps after the tiles at SS less the 43 ps that F3's
+  routed root ran later than its estimate. The pads are SLVT, whose delay
+  changes less from FF to SS than the tiles' tree, and the last steps swap
+  pads to LVT (about 4 ps each at SS).
+- Routing repairs slew to 15% inside the limit, since F3's extracted wires
+  gave the root's scan enable branch 7% more slew than the estimates.
+
+======================================= ================== ==================
+figure                                  F3                 F4
+======================================= ================== ==================
+own cells (without taps and fill)       19,905             21,335
+pad buffers on the root branch          11 LVT             11 (8 SLVT, 3 LVT)
+root minus tiles, flat, SS / FF (ps)    +42.1 / +4.0       -2.5 / -12.3
+global skew, flat, SS / FF (ps)         92.3 / 42.1        72.3 / 52.5
+router markers                          0, 1,313 s         0, 1,283 s
+static IR drop, VDD / VSS               6.9% / 5.9%        0.58% / 0.80%
+======================================= ================== ==================
+
+Static IR drop is 0.58% on VDD and 0.80% on VSS (limit 1.7%), worst at the
+tiles' M7 pins, so the strips and the row channel no longer set it. The root
+now sits level with the tiles at SS, and flat timing no longer
+misses hold on root paths at SS (-15.2 ps in F3, +15.1 ps in F4). The slew
+misses on the root's scan enable are gone.
+
+The cluster inputs still miss setup at SS, by -23.1 ps at sign-off and
+-39.6 ps in flat timing. The worst path runs through two hold buffers that
+the top's hold repair put on each cluster input and five more inside the
+tile::
+
+   578.00 1130.63 v input external delay
+    29.73 1161.55 v hold5511/Y (BUFx2_ASAP7_75t_R)
+    21.71 1183.26 v input1540/Y (BUFx2_ASAP7_75t_L)
+    28.70 1211.97 v hold5512/Y (BUFx2_ASAP7_75t_R)
+    ... five hold buffers in u_tile_r0c3 ...
+     0.95 1361.81 ^ u_tile_r0c3/u_local_buffer.u_sum_slots.g_slot[2].data[9]_reg/CLK
+   -39.60   slack (VIOLATED)
+
+The sum slots' gated clock branches run 43 ps before the tile's mean
+arrival at SS and 25 ps after it at FF (T6 and T7). A local input then needs
+its hold buffers at FF and loses the same slot's setup at SS, and the top,
+whose budgets count from the root's registers, adds its own. The next step
+is the tile's tree: give the slots' gated branches the same SS to FF ratio
+as the rest of the tree, for example with LVT clock gates and delay buffers
+of one flavour, and rebuild both levels.

@@ -83,3 +83,63 @@ mean clock insertion SS / FF (ps)     248 / 143  254 / 146  255 / 146
 The checker run after fill marks 350 to 409 spacing markers in every run,
 and sign-off's DRC deck passes T5's GDS, so the checker's count is kept as an
 upper bound only.
+
+T7, the port window stage
+-------------------------
+
+T6 missed setup at SS on ``local_rx_data`` to the sum slots (-12.2 ps) and
+hold at FF on 81 mesh outputs (-6.5 ps), though the flow's last report read
+both as nearly met. The budgets count from the register nearest the mean
+clock arrival, and with both corners in one session that register is chosen
+for both at once, while sign-off chooses it at each corner alone. On T6 the
+difference moved the port paths' slack by several ps, so the flow's hold
+repair left the mesh outputs and its setup repair the slot inputs.
+
+Two stages now follow the closure stage. Stage 6_4 extracts the layout and
+times it in one session a corner and mode, like sign-off
+(``flow/rtr_tile/window.sh``, ``window.tcl``), and
+``flow/rtr_tile/window_plan.py`` plans edits for every path within 3 ps of a
+miss. Setup misses get faster threshold flavours where hold at FF has room.
+Hold misses get, in order, an RVT capture flop (shorter hold time), one
+buffer, an RVT launch flop and slower flavours, each only where setup at SS
+has room. Each round is timed again with the earlier edits applied, and three
+rounds ran. ``eco.tcl`` then applies the edits without repair of its own and
+routes every net again. Stage 6_5 plans swaps alone on the rerouted layout,
+because routing moved the slack by up to 2.6 ps, and applies them with no new
+routing, since every flavour of a cell has the same outline and pins.
+
+============================== =============== ===============
+stage                          swaps           buffers
+============================== =============== ===============
+6_4, rounds 1 to 3             333 (91 flops)  68
+6_5, rounds 1 to 3             62 (2 flops)    0
+============================== =============== ===============
+
+The reroute of 6_4 took 35 minutes on 8 threads and left 0 router markers.
+Sign-off of T7 (``signoff run signoff/rtr_tile.toml --record``)::
+
+   fail hold/func/FF: -0.001773 ns (at least 0), local_rx_valid to
+     u_local_buffer.u_sum_slots.g_slot[1].u_gate.enable_reg/D; 5 of 9678 endpoints miss
+
+================================= ============ ============
+figure                            T6           T7
+================================= ============ ============
+setup WNS at SS, sign-off (ps)    -12.2        +0.2
+hold WNS at FF, sign-off (ps)     -4.4         -1.8
+output hold at FF, sign-off (ps)  -6.5         met
+setup WNS at SS, flow's own (ps)  -3.7         -7.9
+hold WNS at FF, flow's own (ps)   -8.6         -7.2
+cells (without taps and fill)     32,197       32,265
+utilization (cells and taps)      54.7%        54.8%
+power, workload at TT (mW)        12.97        12.98
+================================= ============ ============
+
+The flow's own two-corner figures are shown to record how far they are from
+sign-off's. They are not used for any decision.
+
+The five registers left are two gate enable registers of the sum slots, two
+write flags and one credit counter, all fed by ``local_rx_valid`` through
+three to six cells. The same cells carry 5 to 9 ps of setup slack at SS, and
+every swap or buffer that the plan tried for the hold at FF costs more than
+that at SS. They need an input register on ``local_rx_valid`` or an earlier
+clock for these five registers, which this run did not try.

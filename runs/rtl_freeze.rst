@@ -1,0 +1,24 @@
+RTL freeze
+==========
+
+The RTL of both levels is frozen at commit ``cdffb8b`` (``rtl/``), the last
+change to it. From here an RTL change needs a reason from a sign-off or flow
+report, a design review finding or a failing test, named in its commit
+message.
+
+At the freeze both levels' benches pass whole, with the coverage that
+sign-off measures on them in every CI run (``make test``):
+
+============ ============ =============== ==========
+level        lines        branches        run
+============ ============ =============== ==========
+rtr_tile     100%         100%            T7
+rtr_fabric   99.4%        98.5%           F3
+============ ============ =============== ==========
+
+No coverage exclusion is listed at either level.
+
+Runs T5 to T7 and F3 onward are built from this RTL. One item is known that
+may call for a change under the rule above: the tile's five hold misses at
+FF on ``local_rx_valid`` (T7, -1.8 ps), whose window the layout alone has not
+closed (see the record of the tile's closure).

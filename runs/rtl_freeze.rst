@@ -13,7 +13,7 @@ sign-off measures on them in every CI run (``make test``):
 level        lines        branches        run
 ============ ============ =============== ==========
 rtr_tile     100%         100%            T7
-rtr_fabric   99.4%        98.5%           F3
+rtr_fabric   99.4%        98.5%           F4
 ============ ============ =============== ==========
 
 No coverage exclusion is listed at either level.

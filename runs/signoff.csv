@@ -8,7 +8,7 @@ rtr_fabric,core_area_um2,91322.5
 rtr_fabric,die_area_um2,91606.1
 rtr_fabric,excepted_endpoints,0
 rtr_fabric,exceptions,2
-rtr_fabric,hold_slack_ns,-0.001316
+rtr_fabric,hold_slack_ns,8e-05
 rtr_fabric,period_ns,0.889
 rtr_fabric,power_mw,108.397
 rtr_fabric,setup_slack_ns,-0.023148

@@ -12,36 +12,36 @@ top, `rtr_fabric`, holds the root unit at the west end.
 
 The design is **not signed off**. Both levels run from RTL to GDS, and a
 whole `signoff` run has been made at each level. Both end `SIGNOFF OPEN`:
-the tile passes 26 checks and misses setup and hold by a few ps (T6), and
-the top passes 26 and misses setup on the cluster inputs, static IR drop in
-its edge strips and row channel, a few slews, and the tile's own sign-off
-(F3). Every miss is a row of `signoff/pending` with its figure and cause, and
-[Status](#status) lists them.
+the tile passes 26 checks and misses hold at FF by 1.8 ps on five registers
+(T7), and the top passes 28 and misses setup on the cluster inputs and the
+tile's own sign-off (F4). Every miss is a row of `signoff/pending` with
+its figure and cause, and [Status](#status) lists them. The RTL is frozen at
+commit `cdffb8b` (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
-Figures name the run that made them (the run table is `runs/index.rst`; T6
-is the routed tile and F3 the routed top built on it). Slacks are sign-off's,
+Figures name the run that made them (the run table is `runs/index.rst`; T7
+is the routed tile and F4 the routed top built on it). Slacks are sign-off's,
 one corner a session with its own extracted parasitics.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, SS with OCV | 889 ps | tile -12.2 ps (110 endpoints); top -34.8 ps on the cluster inputs | T6, F3 |
-| hold, SS and FF | 8 ps uncertainty | tile -6.5 ps at FF (81 mesh outputs) and -4.4 ps (5 local inputs); top +2.6 ps | T6, F3 |
-| flat timing, both levels | no negative slack | mesh links +114.5 ps setup, +39.5 ps hold at FF; cluster -11.0 ps setup, -5.9 ps hold; root -15.2 ps hold at SS | F3 |
-| skew across the hierarchy | 100 ps, neighbours 40 ps | 92.3 ps at SS, 42.1 ps at FF; neighbours within 9.4 ps | F3 |
-| tile throughput | 1.0 flit per cycle per port | `port_flits_per_cycle` 1.000 | T6 run |
-| root throughput | 1.0 beat per cycle | `axis_beats_per_cycle` 1.00 | F3 run |
-| coverage | 90% of lines and branches | tile 100% and 100%, fabric 99.4% and 98.5% | T6, F3 runs |
-| tile size | about 27,000 cells | 24,749 synthesized, 32,197 routed (`MERGE_ENTRIES` = 4) | T6 |
-| top size | about 14,000 own cells | 19,905 routed, with the clock trunk, pads and repair | F3 |
-| tile utilization | 52% of the finished layout | 54.7% | T6 |
-| tile outline | about 3:2 | core 114.2 x 76.1 um (1.50) | T6 |
-| top channels | at most 10 um | 9.72 to 9.87 um, die 525.2 x 174.4 um | F3 |
-| SLVT share | at most 28% | tile 9.9%, top 9.2% | T6, F3 |
-| power, workload run at TT | | tile 12.97 mW, fabric 108.2 mW | T6, F3 |
-| static IR drop per rail | 0.7% tile, 1.7% top | tile 0.34% VDD, 0.29% VSS; top 6.9% VDD, 5.9% VSS | T6, F3 |
-| DRC and LVS | none | deck and LVS pass at both levels | T6, F3 |
+| clock, SS with OCV | 889 ps | tile +0.2 ps; top -23.1 ps on the cluster inputs (451 endpoints) | T7, F4 |
+| hold, SS and FF | 8 ps uncertainty | tile -1.8 ps at FF (5 `local_rx_valid` registers); top +0.08 ps at FF | T7, F4 |
+| flat timing, both levels | no negative slack | mesh links +127.9 ps setup, +43.4 ps hold at FF; cluster -39.6 ps setup, +1.1 ps hold at FF; root +4.7 ps setup, +0.1 ps hold at FF | F4 |
+| skew across the hierarchy | 100 ps, neighbours 40 ps | 72.3 ps at SS, 52.5 ps at FF; neighbours within 11.6 ps; root 2.5 ps before the tiles at SS | F4 |
+| tile throughput | 1.0 flit per cycle per port | `port_flits_per_cycle` 1.000 | T7 run |
+| root throughput | 1.0 beat per cycle | `axis_beats_per_cycle` 1.00 | F4 run |
+| coverage | 90% of lines and branches | tile 100% and 100%, fabric 99.4% and 98.5% | T7, F4 runs |
+| tile size | about 27,000 cells | 24,749 synthesized, 32,265 routed (`MERGE_ENTRIES` = 4) | T7 |
+| top size | about 14,000 own cells | 21,335 routed, with the clock trunk, pads and repair | F4 |
+| tile utilization | 52% of the finished layout | 54.8% | T7 |
+| tile outline | about 3:2 | core 114.2 x 76.1 um (1.50) | T7 |
+| top channels | at most 10 um | 9.72 to 9.87 um, die 525.2 x 174.4 um | F4 |
+| SLVT share | at most 28% | tile 10.0%, top 6.0% | T7, F4 |
+| power, workload run at TT | | tile 12.98 mW, fabric 108.4 mW | T7, F4 |
+| static IR drop per rail | 0.7% tile, 1.7% top | tile 0.34% VDD, 0.29% VSS; top 0.58% VDD, 0.80% VSS | T7, F4 |
+| DRC and LVS | none | deck and LVS pass at both levels | T7, F4 |
 
 IR drop maps of both rails are in `doc/images/ir_*.png`, drawn by
 `scripts/ir_map.py` from the `ir` check's voltage files.
@@ -57,18 +57,15 @@ four-state reset simulation pass on the final netlists of both levels.
 
 Open, each a row of `signoff/pending`:
 
-- The tile's local inputs: the -15 ps hold budget needs hold buffers that the
-  setup at SS can't afford on `local_rx_data`, and five control registers
-  still miss hold after the closure stage moved nine to earlier clock nets.
-- The tile's mesh outputs miss hold at FF by up to 6.5 ps on 81 outputs.
-- The top's edge strips and the channel between the rows have no strap below
-  M6 over a tile's span, because M5 is kept free for the link pins, so their
-  rails drop up to 6.9%.
-- The root's registers sit 42 ps after the tiles' once routed (flat timing),
-  since the root branch's pad was set on placement estimates.
-- The tile's utilization is 54.7% against 52%.
-- RTL freeze is not declared: the closure of the local port may still call
-  for an RTL change.
+- The sum slots' gated clock branches in the tile run 43 ps before the
+  tile's mean arrival at SS and 25 ps after it at FF. The local inputs then
+  need hold buffers at FF that cost setup at SS, so five `local_rx_valid`
+  registers miss hold by up to 1.8 ps in the tile (T7) and the cluster inputs
+  miss setup by 23.1 ps at the top (F4). The next step is a tree whose gated
+  branches keep the same SS to FF ratio as the rest.
+- Flat timing reads the cluster inputs 39.6 ps short of setup at SS (F4).
+- The top's `levels` check stays open until the tile is signed off.
+- The tile's utilization is 54.8% against 52%.
 
 ## Tools
 
@@ -100,11 +97,12 @@ Liberty per corner, netlist, SPEF and SDC in `build/rtr_tile/views`), and
 each, then the project's own checks: scan shift and four-state reset on the
 final netlists (`gatecheck-*`), flat timing and skew across the hierarchy
 (`flat-timing`, `clock-skew`), layout figures (`layout-figures`) and the IR
-maps (`ir-maps`). From an empty `build/` it takes about 3.5 hours on 8
-threads: about 100 minutes for the tile (42 of them in detailed routing and
-39 in the closure stage), 30 for the top, 40 for the two sign-off runs and 25
-for the project's own checks. These times were summed from the stages as they
-ran for T6 and F3; `make signoff` was not timed as one command.
+maps (`ir-maps`). From an empty `build/` it takes about 4.5 hours on 8
+threads: about 145 minutes for the tile (42 of them in detailed routing, 39
+in the closure stage and 41 in the port window stages), 45 for the top, 50
+for the two sign-off runs and 25 for the project's own checks. These times
+were summed from the stages as they ran for T6, T7 and F4; `make signoff`
+was not timed as one command.
 
 ## Layout of the repository
 

@@ -97,9 +97,10 @@ $(TILE_SWAP)/edits_1.tcl $(TILE_SWAP)/edits_2.tcl $(TILE_SWAP)/edits_3.tcl &: $(
 	WINDOW_SWAPS_ONLY=1 THREADS=$(TILE_BACKEND_THREADS) flow/rtr_tile/window.sh $(TILE_BUILD)/6_4_window.odb $(TILE_SWAP) > $(TILE_BUILD)/logs/6_5_plan.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/6_5_plan.log; exit 1; }
 	@grep "^window_plan: round\|^window: final" $(TILE_BUILD)/logs/6_5_plan.log
 
-$(eval $(call tile_stamp,6_5_swap,$(foreach round,1 2 3,$(TILE_SWAP)/edits_$(round).tcl) $(TILE_BUILD)/6_4_window.odb flow/rtr_tile/swap.tcl))
+# The listed swaps follow the plan's, for what the plan's rules miss.
+$(eval $(call tile_stamp,6_5_swap,$(foreach round,1 2 3,$(TILE_SWAP)/edits_$(round).tcl) $(TILE_BUILD)/6_4_window.odb flow/rtr_tile/swap.tcl flow/rtr_tile/swaps.tcl))
 $(TILE_BUILD)/6_5_swap.odb: $(TILE_BUILD)/stamps/6_5_swap.sha256
-	$(call tile_backend_run,$(TILE_BUILD),6_5_swap,flow/rtr_tile/swap.tcl,SWAP_SOURCE=$(TILE_BUILD)/6_4_window.odb SWAP_TARGET=$@ SWAP_EDITS="$$(ls $(TILE_SWAP)/edits_*.tcl)")
+	$(call tile_backend_run,$(TILE_BUILD),6_5_swap,flow/rtr_tile/swap.tcl,SWAP_SOURCE=$(TILE_BUILD)/6_4_window.odb SWAP_TARGET=$@ SWAP_EDITS="$$(ls $(TILE_SWAP)/edits_*.tcl) flow/rtr_tile/swaps.tcl")
 
 # Fill, checks, final database, DEF and GDS, for the tile and for its ECO
 $(eval $(call tile_stamp,6_final,$(TILE_BUILD)/6_5_swap.odb flow/rtr_tile/finish.tcl flow/common/stream.tcl $(TILE_BACKEND_INPUTS)))

@@ -661,6 +661,58 @@ class TileTests extends TileModel;
     calm_models();
   endtask
 
+  // Partial sums from the cluster in consecutive cycles, with random data on the link in every
+  // cycle. Each round holds the local answers of several reductions and lets them go at once, and
+  // rounds after the first leave one idle cycle after sum number round. A round sends one sum more
+  // than a multiple of the three slots, so the three rounds start on each slot in turn.
+  task local_back_to_back();
+    int ks[$];
+    int planned [int];
+    int start;
+    int count;
+    count = merge_entries - (merge_entries - 1) % SLOTS;
+    for (int round = 0; round < 3; round++) begin
+      ks.delete();
+      planned.delete();
+
+      // Hold one local answer in each of count merge entries
+      for (int i = 0; i < count; i++) begin
+        ks.push_back(new_packet(random_range(0, MESH_LINKS - 1), OP_REDUCE, own_mask(), random_range(0, 2)));
+        packets[ks[i]].answer_held = 1'b1;
+      end
+      start = cycle;
+      while (answers[PORT_LOCAL].size() < ks.size()) begin
+        if (cycle - start > 200) abort_run("time-out: cluster never held every local answer");
+        tick();
+      end
+      wait_cycles(4);
+
+      // Release the answers, with the gap after sum number round
+      start = cycle + 1;
+      for (int i = 0; i < answers[PORT_LOCAL].size(); i++) begin
+        answer_t a;
+        a = answers[PORT_LOCAL].at(i);
+        a.held = 1'b0;
+        a.due = start + i + ((round > 0 && i >= round) ? 1 : 0);
+        planned[a.packet] = a.due;
+        answers[PORT_LOCAL].set(i, a);
+      end
+      foreach (ks[i]) wait_result(ks[i], 300);
+
+      // Check that the stream entered as planned
+      foreach (ks[i]) begin
+        if (packets[ks[i]].complete_cycle != planned[ks[i]]) begin
+          fail($sformatf("local partial sum of tag %0d in round %0d arrived in cycle %0d, planned for %0d",
+                         packets[ks[i]].tag, round, packets[ks[i]].complete_cycle, planned[ks[i]]));
+          break;
+        end
+      end
+      note($sformatf("round %0d: %0d partial sums from the cluster in %0d cycles", round, ks.size(),
+                     ks.size() + ((round > 0) ? 1 : 0)));
+      wait_quiet(500, "back-to-back local partial sums");
+    end
+  endtask
+
   task run_directed();
     int k;
     int ks [3];
@@ -894,6 +946,9 @@ class TileTests extends TileModel;
     wait_cycles(40);
     hold_drain(west_child(), 0, 1'b0);
     wait_quiet(500, "stalled multicast");
+
+    note("partial sums from the cluster back to back");
+    local_back_to_back();
 
     note("requests and results share every mesh output");
     random_traffic(120, 1'b0, 4000);

@@ -71,7 +71,25 @@ $(FABRIC_BUILD)/6_3_swap.odb: $(FABRIC_BUILD)/6_2_route.odb flow/rtr_tile/swap.t
 	SWAP_SOURCE=$< SWAP_TARGET=$@ SWAP_EDITS=flow/rtr_fabric/swaps.tcl THREADS=$(FABRIC_THREADS) \
 	  openroad -no_init -exit -log $(FABRIC_BUILD)/logs/6_3_swap.log flow/rtr_tile/swap.tcl > /dev/null
 
-$(FABRIC_BUILD)/6_final.gds: $(FABRIC_BUILD)/6_3_swap.odb flow/rtr_fabric/finish.tcl flow/common/stream.tcl $(TILE_FINAL_GDS)
+# Cluster input plan and its ECO
+# The flow's two-corner repair adds hold buffers on the cluster inputs that
+# the single-corner reports of the routed top show to be spare. The plan
+# removes those that keep the hold margin and swaps the rest of a short
+# input to SLVT, and the ECO routes the top again.
+FABRIC_WINDOW := $(FABRIC_BUILD)/window
+$(FABRIC_WINDOW)/edits.tcl: $(FABRIC_BUILD)/6_3_swap.odb flow/rtr_fabric/window.sh flow/rtr_fabric/window.tcl \
+  flow/rtr_fabric/window_plan.py flow/rtr_tile/window_extract.tcl $(FABRIC_SDC) constraints/rtr_fabric_shift.sdc
+	mkdir -p $(FABRIC_BUILD)/logs
+	TILE_ABSTRACT=$(TILE_ABSTRACT) THREADS=$(FABRIC_THREADS) flow/rtr_fabric/window.sh $< $(FABRIC_WINDOW) \
+	  > $(FABRIC_BUILD)/logs/6_4_plan.log 2>&1 || { tail -20 $(FABRIC_BUILD)/logs/6_4_plan.log; exit 1; }
+	@grep "^window_plan:" $(FABRIC_BUILD)/logs/6_4_plan.log
+
+$(FABRIC_BUILD)/6_4_trim.odb: $(FABRIC_WINDOW)/edits.tcl $(FABRIC_BUILD)/6_3_swap.odb flow/rtr_fabric/trim.tcl
+	TRIM_SOURCE=$(FABRIC_BUILD)/6_3_swap.odb TRIM_TARGET=$@ TRIM_EDITS=$< \
+	  $(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/6_4_trim.log flow/rtr_fabric/trim.tcl > /dev/null
+	@cat $(FABRIC_BUILD)/reports/6_4_trim_summary.txt
+
+$(FABRIC_BUILD)/6_final.gds: $(FABRIC_BUILD)/6_4_trim.odb flow/rtr_fabric/finish.tcl flow/common/stream.tcl $(TILE_FINAL_GDS)
 	TILE_GDS=$(TILE_FINAL_GDS) $(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/6_final.log flow/rtr_fabric/finish.tcl > /dev/null
 	@cat $(FABRIC_BUILD)/reports/6_final_summary.txt
 

@@ -1,0 +1,81 @@
+# Cluster input ECO on the routed top
+
+source flow/rtr_fabric/load.tcl
+read_db $::env(TRIM_SOURCE)
+set started [clock seconds]
+set reports $build/reports
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_constraints constraints/rtr_fabric_flow.sdc
+source flow/common/parasitics.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.20
+
+# Read the plan
+# An empty list would make remove_buffers strip every buffer of the top, the
+# clock tree too, so the plan must name at least one, and each must be a
+# buffer of the top's own.
+source $::env(TRIM_EDITS)
+if {[llength $window_removals] == 0} {
+  error "trim: the plan removes no buffer"
+}
+set touched {}
+foreach name $window_removals {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+    error "trim: $name is not a buffer of the top"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] 1 }
+  }
+}
+
+# Remove the buffers
+remove_buffers {*}$window_removals
+set left 0
+foreach name $window_removals {
+  if {[$block findInst $name] ne "NULL"} { incr left }
+}
+if {$left} {
+  error "trim: $left of the listed buffers are still in place"
+}
+puts "trim: removed [llength $window_removals] hold buffers, [dict size $touched] nets touched"
+
+# Remove every signal wire
+# Incremental global routing stops on this database (GRT-0703, a pin without
+# a segment of the old routing), so the top is routed again from its
+# unchanged placement, with the route stage's settings.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "trim: removed the wires of $cleared nets"
+
+# Route again
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $reports/6_4_trim_congestion.rpt -verbose
+global_connect
+check_supplies
+detailed_route -output_drc $reports/6_4_trim_drc.rpt -drc_report_iter_step 10 -verbose 1
+set markers 0
+if {[file exists $reports/6_4_trim_drc.rpt]} {
+  set markers [regexp -all -line {^violation type} [exec cat $reports/6_4_trim_drc.rpt]]
+}
+
+write_db $::env(TRIM_TARGET)
+set summary [open $reports/6_4_trim_summary.txt w]
+puts $summary "hold buffers removed [llength $window_removals], nets touched [dict size $touched], all $cleared signal nets routed again"
+puts $summary "DRC markers $markers after detailed routing"
+puts $summary "run time [expr {[clock seconds] - $started}] s"
+close $summary
+puts [exec cat $reports/6_4_trim_summary.txt]
+puts "trim: wrote $::env(TRIM_TARGET)"

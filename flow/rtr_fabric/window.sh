@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Cluster input plan for the routed top
+set -euo pipefail
+
+db=$1
+folder=$2
+margin=${WINDOW_MARGIN:-3}
+swap_margin=${WINDOW_SWAP_MARGIN:-0.5}
+setup_goal=${WINDOW_SETUP_GOAL:-20}
+mkdir -p "$folder"
+rm -f "$folder"/edits.tcl "$folder"/*.tsv
+
+# Extract the routed layout once
+echo "window: extracting $db"
+WINDOW_DB=$db WINDOW_SPEF=$folder/window.spef THREADS=${THREADS:-8} \
+  openroad -no_init -no_splash -exit flow/rtr_tile/window_extract.tcl > "$folder/extract.log" 2>&1 \
+  || { tail -5 "$folder/extract.log"; exit 1; }
+
+# Report each mode and corner in a session of its own
+pids=()
+for session in func_SS func_FF shift_FF; do
+  MODE=${session%_*} CORNER=${session#*_} WINDOW_DB=$db WINDOW_SPEF=$folder/window.spef \
+    WINDOW_OUT=$folder/$session.tsv TILE_ABSTRACT=$TILE_ABSTRACT \
+    openroad -no_init -no_splash -threads 1 -exit flow/rtr_fabric/window.tcl > "$folder/$session.log" 2>&1 &
+  pids+=($!)
+done
+failed=0
+for pid in "${pids[@]}"; do
+  wait "$pid" || failed=1
+done
+for session in func_SS func_FF shift_FF; do
+  grep "^window:" "$folder/$session.log" || { echo "window: FAIL $session"; tail -5 "$folder/$session.log"; failed=1; }
+done
+[ "$failed" = 0 ] || exit 1
+
+# Plan the edits
+python3 flow/rtr_fabric/window_plan.py --margin "$margin" --swap-margin "$swap_margin" --setup-goal "$setup_goal" \
+  --slow "$folder/func_SS.tsv" --fast "$folder/func_FF.tsv" --fast "$folder/shift_FF.tsv" --out "$folder/edits.tcl"

@@ -72,25 +72,20 @@ dict for {owner points} $starts {
 }
 
 # Check that the groups hold every end point's worst path
-# Setup at FF is not judged, so an end point's setup there only gets a note.
+# Both slacks are rounded to 0.1 ps, so two searches that find the same path
+# may differ by one step.
 set ends [find_timing_paths -path_delay min_max -group_path_count $path_count -endpoint_path_count 1]
 set lost 0
-set noted 0
 foreach end $ends {
   set key [get_full_name [$end pin]],[$end min_max]
   set slack [flat_ps [$end slack]]
-  if {![dict exists $reached $key] || [dict get $reached $key] > $slack + 0.05} {
+  if {![dict exists $reached $key] || [dict get $reached $key] > $slack + 0.15} {
     set grouped [expr {[dict exists $reached $key] ? "[dict get $reached $key] ps" : "none"}]
-    if {$corner ne "SS" && [$end min_max] eq "max"} {
-      incr noted
-      puts "flat: note, no group holds the unjudged worst path to $key ($slack ps, grouped $grouped)"
-      continue
-    }
     incr lost
     if {$lost <= 10} { puts "flat: no group holds the worst path to $key ($slack ps, grouped $grouped)" }
   }
 }
-puts "flat: [llength $ends] end points, $lost without a group, $noted unjudged without a group"
+puts "flat: [llength $ends] end points, $lost without a group"
 puts "flat: worst setup [flat_ps [sta::worst_slack_cmd max]] ps, hold [flat_ps [sta::worst_slack_cmd min]] ps"
 
 # Judge the groups

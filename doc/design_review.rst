@@ -10,8 +10,8 @@ plan added three cases (R1 to R3). The plan was fixed for each finding. The
 table gives each finding's failing case, its severity, the fix or the reason
 for none, and the test or run that covers it. The result column gives the
 outcome of that test or run on the design as it stands. BT and BF are the
-sign-off bench runs of the tile and the fabric, and T3, T6, T7, F2, F3 and
-F4 are runs of the run table.
+sign-off bench runs of the tile and the fabric, and T3, T6, T7, T8, F2, F3, F4 and
+F5 are runs of the run table.
 
 Serious findings
 ----------------
@@ -77,11 +77,13 @@ Serious findings
        slot write path is designed into the 232 ps that remain.
      - Tile timing at 630 ps (placement runs in the run records); flat timing
        on every ``clusterN_*`` path at SS.
-     - Open. The tile meets setup at SS by 0.2 ps (T7, after the port window
-       stages), but flat timing misses the cluster paths by 39.6 ps at SS
-       (2,800 endpoints) and the top's sign-off by 23.1 ps (451), F4. The sum
-       slots' gated clock runs 43 ps before the tile's mean at SS and 25 ps
-       after it at FF, so the local inputs carry hold buffers at both levels.
+     - Open. The tile meets setup at SS by 0.7 ps (T8) and the top's
+       sign-off meets the cluster paths by 0.7 ps (F5), once the top's spare
+       hold buffers on the cluster inputs are removed. Flat timing still
+       misses 72 cluster end points by up to 11.8 ps at SS (F5), the
+       ``local_rx_valid`` and ``local_rx_vn`` paths of every tile, which it
+       reads 12 to 17 ps worse than the top's sign-off through the tile's
+       Liberty view.
    * - DR6
      - A clock trunk tapped along the west edge gives about 210 ps between
        column 0 and column 3 at SS, and the root's registers at the entry sit
@@ -91,9 +93,9 @@ Serious findings
        the tiles' insertion delay.
      - The project's skew script across the hierarchy at every corner; the
        top's ``clocks`` check.
-     - Flat skew 72.3 ps at SS and 52.5 ps at FF; the root's registers are
-       2.5 ps before the tiles' at SS and 12.3 ps before them at FF. The top's
-       ``clocks`` check passes (F4).
+     - Flat skew 72.3 ps at SS and 49.5 ps at FF; the root's registers are
+       0.6 ps before the tiles' at SS and 11.1 ps before them at FF. The top's
+       ``clocks`` check passes (F5).
    * - DR7
      - With 300 ps in and 650 ps out, the mesh link kept 88 ps for wire, skew
        and OCV, below the 100 ps skew allowed, and with no hold budget the
@@ -218,6 +220,7 @@ Second review
        0 ps and the 15 ps clock offset, before synthesis.
      - The tile's functional SDC and its hold timing; flat timing on every
        ``clusterN_*`` path.
-     - Open. After the closure and port window stages, five registers fed
-       by ``local_rx_valid`` still miss hold at FF by up to 1.8 ps (T7).
-       Flat timing meets hold on the cluster paths, +1.1 ps at FF (F4).
+     - Pass. The tile meets hold at FF by 0.9 ps (T8), after four listed
+       threshold swaps on the five registers fed by ``local_rx_valid`` that
+       missed by 1.8 ps in T7. Flat timing meets hold on the cluster paths,
+       +2.6 ps at FF (F5).

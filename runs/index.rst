@@ -17,10 +17,12 @@ T4    tile    4         route   -56.4    -0.201    -12.3     0        0     4,63
 T5    tile    4         route   -30.4    -0.521    -20.2     0        0     4,702.9      Routing and closure of the tile
 T6    tile    4         final   -12.2    -0.318    -6.5      0        0     4,725.8      Routing and closure of the tile
 T7    tile    4         final   +0.2     0         -1.8      0        0     4,730.8      Routing and closure of the tile
+T8    tile    4         final   +0.7     0         +0.9      0        0     4,730.8      Routing and closure of the tile
 F1    fabric  6         place   -606     n/a       n/a      n/a      n/a   n/a          First synthesis of the fabric top
 F2    fabric  4         place   +43.8    0         +0.1      n/a      n/a   2,204        First synthesis of the fabric top
 F3    fabric  4         final   -34.8    n/a       +2.6      0        0     2,454.8      Clock tree and routing of the fabric
 F4    fabric  4         final   -23.1    -3.634    +0.1      0        0     2,538.6      Clock tree and routing of the fabric
+F5    fabric  4         final   +0.7     0         +1.5      0        0     2,463.2      Clock tree and routing of the fabric
 ===== ======= ========= ======= ======== ========= ========= ======== ===== ============ ===========================
 
 T1 and F1 ran on RTL that has since changed and can't be rebuilt from this
@@ -33,8 +35,8 @@ is an estimate.
 T4 to T6 are the tile's back end (``make tile-final``), with slacks from
 sign-off (one corner a session, parasitics extracted by sign-off) and the
 router's own marker count in the DRC column. Sign-off's DRC deck passes the
-GDS of T5 to T7 and F3 to F4. T6, T7, F3 and F4 are rebuilt by ``make
+GDS of T5 to T8 and F3 to F5. T6 to T8 and F3 to F5 are rebuilt by ``make
 tile-final tile-views`` and ``make fabric-final`` from the commit that adds
 them, and the record of each gives the flow's own figures beside these. The
-whole sign-off runs of T6 and F3, and of T7 and F4, have records of their
-own.
+whole sign-off runs of T6 and F3, of T7 and F4, and of T8 and F5 have
+records of their own.

@@ -115,3 +115,61 @@ whose budgets count from the root's registers, adds its own. The next step
 is the tile's tree: give the slots' gated branches the same SS to FF ratio
 as the rest of the tree, for example with LVT clock gates and delay buffers
 of one flavour, and rebuild both levels.
+
+That diagnosis did not hold. Measured one corner a session on T7's own
+layout, the local buffer's slot branches sit within 4 ps of the tile's mean
+at both corners, and the early branches of the diagnosis were the ungated
+registers' clock net that the closure stage had chosen for early inputs.
+
+F5, spare hold buffers removed on the T8 tile
+---------------------------------------------
+
+The route stage's hold repair inserted 1,432 hold buffers in F4, most of
+them on cluster inputs. When it ran, the root's registers, from which the
+cluster budgets count, sat 23 ps before the tiles at FF by the estimate
+(``6_1_cts_summary.txt``), because the pad leaves room for the 43 ps that
+the routed root runs later. Routed, the root is only 12 ps before them, and
+F4's sign-off read up to 37 ps of hold left behind those buffers at FF.
+
+F5 adds two stages after the swap stage. ``6_4_plan`` extracts the routed
+top, times every cluster input one corner and mode a session (func at SS,
+func and shift at FF) and writes the plan (``flow/rtr_fabric/window.sh``,
+``window.tcl``, ``window_plan.py``). A hold buffer outside the tiles is
+removed where every mode keeps 3 ps of hold at FF, slowest first, and where
+an input's setup at SS then stays under 20 ps its other buffers go to SLVT
+while hold keeps 0.5 ps. ``6_4_trim`` (``trim.tcl``) removes the buffers,
+applies the swaps and routes the top again from its unchanged placement.
+Incremental global routing stopped on this database with GRT-0703 (a pin
+that no segment of the old routing reaches), so the whole top is routed
+again, in 24 minutes on 8 threads with 0 markers.
+
+The plan was made on T8's views. On T7's it removed the same 1,034 buffers
+and swapped 212 buffers, and T8's earlier ``local_rx_valid`` clock took
+about 4 ps more of the column-0 tiles' setup, which 13 more swaps gave back. The
+top's clock tree was not built again for T8, whose mean insertion is 0.2 ps
+under T7's at SS and equal at FF.
+
+======================================= ================== ==================
+figure                                  F4                 F5
+======================================= ================== ==================
+setup WNS at SS, sign-off (ps)          -23.1 (451)        +0.7
+hold WNS at FF, sign-off (ps)           +0.1               +1.5
+flow's own, setup SS / hold FF (ps)     n/a                +5.3 / -1.2
+flat cluster setup at SS (ps)           -39.6 (2,800)      -11.8 (72)
+flat cluster hold at FF (ps)            +1.1               +2.6
+own cells (without taps and fill)       21,335             20,301
+global skew, flat, SS / FF (ps)         72.3 / 52.5        72.3 / 49.5
+root minus tiles, flat, SS / FF (ps)    -2.5 / -12.3       -0.6 / -11.1
+router markers                          0                  0
+======================================= ================== ==================
+
+Flat timing still misses setup on 72 cluster end points. They are the
+``local_rx_valid`` and ``local_rx_vn`` paths of every tile to the sum
+slots' gate enables and credit counters (-11.8 ps for cluster 0 and 4,
+-8.3 ps for cluster 1 and 5, -2.7 ps for the east columns) and eight data
+bits of row 0's east tiles by at most 1.1 ps. Flat timing reads these inputs
+12 to 17 ps worse than the top's sign-off does through the tile's Liberty
+view (``cluster0_rx_valid``: +0.7 ps at the top, -11.8 ps flat), so a plan
+made from the views leaves them short. Their hold at FF in flat timing is
+3 ps for clusters 0 and 4 and 7 ps for the rest, so no buffer on the top's
+side of these inputs can give the setup back.

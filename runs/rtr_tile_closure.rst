@@ -143,3 +143,41 @@ three to six cells. The same cells carry 5 to 9 ps of setup slack at SS, and
 every swap or buffer that the plan tried for the hold at FF costs more than
 that at SS. They need an input register on ``local_rx_valid`` or an earlier
 clock for these five registers, which this run did not try.
+
+T8, four listed swaps
+---------------------
+
+T8 is T7 with four threshold swaps after the port window plan's own, listed
+in ``flow/rtr_tile/swaps.tcl`` and applied by the same swap stage (6_5), so
+every wire of T7 stands. They were found by trying every Vt and drive of the
+45 cells on the five failing paths and on their clock paths, one corner and
+mode a session on T7's parasitics, with the SDC read after each clock edit so
+that the budgets' reference register is chosen again as sign-off chooses it.
+No data-path edit had a positive window. A faster driver for the ungated
+branch that holds the five registers (``clkbuf_2_3_0_clk_regs`` in SLVT)
+gives them hold at FF and costs setup at SS, since it moves the budgets'
+reference too. SLVT flops for the two credit counters and an LVT gate enable
+in place of RVT then give that setup back.
+
+================================= ============ ============
+figure                            T7           T8
+================================= ============ ============
+setup WNS at SS, sign-off (ps)    +0.2         +0.7
+hold WNS at FF, sign-off (ps)     -1.8         +0.9
+flow's own, setup at SS (ps)      -7.9         -5.7
+flow's own, hold at FF (ps)       -7.2         -3.7
+mean clock insertion, SS and FF   254.7, 146.4 254.5, 146.4
+IR drop, VDD and VSS              0.34%, 0.29% 0.34%, 0.29%
+power, workload at TT (mW)        12.98        12.98
+================================= ============ ============
+
+Sign-off of T8 (``signoff run signoff/rtr_tile.toml --record``) first failed
+only on the pending row for the hold that it now met, and with the row
+removed it read::
+
+   SIGNOFF PASS rtr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Both margins are under 1 ps. The window on these registers is set by the
+local port's 630 ps and -15 ps budgets, the 5% OCV on a 250 ps tree and the
+depth of the slot allocation logic behind ``local_rx_valid``, so any later
+change to the tile's tree or to this logic must be timed against it again.

@@ -3,28 +3,28 @@ rtr_fabric,bench_axis_beats_per_cycle,1
 rtr_fabric,bench_cycles,2196
 rtr_fabric,bench_steady_end_ns,1528.2
 rtr_fabric,bench_steady_start_ns,63.1
-rtr_fabric,cell_area_um2,2538.6
+rtr_fabric,cell_area_um2,2463.22
 rtr_fabric,core_area_um2,91322.5
 rtr_fabric,die_area_um2,91606.1
 rtr_fabric,excepted_endpoints,0
 rtr_fabric,exceptions,2
-rtr_fabric,hold_slack_ns,8e-05
+rtr_fabric,hold_slack_ns,0.001544
 rtr_fabric,period_ns,0.889
-rtr_fabric,power_mw,108.397
-rtr_fabric,setup_slack_ns,-0.023148
+rtr_fabric,power_mw,108.395
+rtr_fabric,setup_slack_ns,0.000688
 rtr_fabric,synth_cells,12182
 rtr_fabric,timed_endpoints,21168
-rtr_fabric,wire_length_um,133277
+rtr_fabric,wire_length_um,133079
 rtr_tile,bench_port_flits_per_cycle,1
 rtr_tile,cell_area_um2,4730.77
 rtr_tile,core_area_um2,8695.95
 rtr_tile,die_area_um2,9111.77
 rtr_tile,excepted_endpoints,0
 rtr_tile,exceptions,2
-rtr_tile,hold_slack_ns,-0.001773
+rtr_tile,hold_slack_ns,0.000885
 rtr_tile,period_ns,0.889
-rtr_tile,power_mw,12.9809
-rtr_tile,setup_slack_ns,0.000225
+rtr_tile,power_mw,12.9835
+rtr_tile,setup_slack_ns,0.000702
 rtr_tile,synth_cells,24749
 rtr_tile,timed_endpoints,20464
 rtr_tile,wire_length_um,223549

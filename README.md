@@ -10,38 +10,39 @@ top, `rtr_fabric`, holds the root unit at the west end.
 
 ![Placed fabric: root column at the west, eight tiles, row 1 mirrored](doc/images/rtr_fabric_placed.png)
 
-The design is **not signed off**. Both levels run from RTL to GDS, and a
-whole `signoff` run has been made at each level. Both end `SIGNOFF OPEN`:
-the tile passes 26 checks and misses hold at FF by 1.8 ps on five registers
-(T7), and the top passes 28 and misses setup on the cluster inputs and the
-tile's own sign-off (F4). Every miss is a row of `signoff/pending` with
-its figure and cause, and [Status](#status) lists them. The RTL is frozen at
-commit `cdffb8b` (`runs/rtl_freeze.rst`).
+The design is **not signed off** as a whole. Both levels run from RTL to
+GDS, and the last whole `signoff` run of each ends `SIGNOFF PASS`: the tile
+passes 27 checks (T8) and the top 30, its `levels` check on the tile's own
+pass (F5). The project's flat timing across both levels still misses setup
+on 72 cluster end points by up to 11.8 ps, and the tile's utilization is
+54.8% against 52%. Each miss is a row of `signoff/pending` with its figure
+and cause, and [Status](#status) lists them. The RTL is frozen at commit
+`cdffb8b` (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
-Figures name the run that made them (the run table is `runs/index.rst`; T7
-is the routed tile and F4 the routed top built on it). Slacks are sign-off's,
+Figures name the run that made them (the run table is `runs/index.rst`; T8
+is the routed tile and F5 the routed top built on it). Slacks are sign-off's,
 one corner a session with its own extracted parasitics.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, SS with OCV | 889 ps | tile +0.2 ps; top -23.1 ps on the cluster inputs (451 endpoints) | T7, F4 |
-| hold, SS and FF | 8 ps uncertainty | tile -1.8 ps at FF (5 `local_rx_valid` registers); top +0.08 ps at FF | T7, F4 |
-| flat timing, both levels | no negative slack | mesh links +127.9 ps setup, +43.4 ps hold at FF; cluster -39.6 ps setup, +1.1 ps hold at FF; root +4.7 ps setup, +0.1 ps hold at FF | F4 |
-| skew across the hierarchy | 100 ps, neighbours 40 ps | 72.3 ps at SS, 52.5 ps at FF; neighbours within 11.6 ps; root 2.5 ps before the tiles at SS | F4 |
-| tile throughput | 1.0 flit per cycle per port | `port_flits_per_cycle` 1.000 | T7 run |
-| root throughput | 1.0 beat per cycle | `axis_beats_per_cycle` 1.00 | F4 run |
-| coverage | 90% of lines and branches | tile 100% and 100%, fabric 99.4% and 98.5% | T7, F4 runs |
-| tile size | about 27,000 cells | 24,749 synthesized, 32,265 routed (`MERGE_ENTRIES` = 4) | T7 |
-| top size | about 14,000 own cells | 21,335 routed, with the clock trunk, pads and repair | F4 |
-| tile utilization | 52% of the finished layout | 54.8% | T7 |
-| tile outline | about 3:2 | core 114.2 x 76.1 um (1.50) | T7 |
-| top channels | at most 10 um | 9.72 to 9.87 um, die 525.2 x 174.4 um | F4 |
-| SLVT share | at most 28% | tile 10.0%, top 6.0% | T7, F4 |
-| power, workload run at TT | | tile 12.98 mW, fabric 108.4 mW | T7, F4 |
-| static IR drop per rail | 0.7% tile, 1.7% top | tile 0.34% VDD, 0.29% VSS; top 0.58% VDD, 0.80% VSS | T7, F4 |
-| DRC and LVS | none | deck and LVS pass at both levels | T7, F4 |
+| clock, SS with OCV | 889 ps | tile +0.7 ps; top +0.7 ps | T8, F5 |
+| hold, SS and FF | 8 ps uncertainty | tile +0.9 ps at FF; top +1.5 ps at FF | T8, F5 |
+| flat timing, both levels | no negative slack | mesh links +134.0 ps setup, +43.4 ps hold at FF; cluster -11.8 ps setup (72 end points), +2.6 ps hold at FF; root +9.4 ps setup, +1.5 ps hold at FF | F5 |
+| skew across the hierarchy | 100 ps, neighbours 40 ps | 72.3 ps at SS, 49.5 ps at FF; neighbours within 11.6 ps; root 0.6 ps before the tiles at SS | F5 |
+| tile throughput | 1.0 flit per cycle per port | `port_flits_per_cycle` 1.000 | T8 run |
+| root throughput | 1.0 beat per cycle | `axis_beats_per_cycle` 1.00 | F5 run |
+| coverage | 90% of lines and branches | tile 100% and 100%, fabric 99.4% and 98.5% | T8, F5 runs |
+| tile size | about 27,000 cells | 24,749 synthesized, 32,265 routed (`MERGE_ENTRIES` = 4) | T8 |
+| top size | about 14,000 own cells | 20,301 routed with taps, with the clock trunk, pads and repair | F5 |
+| tile utilization | 52% of the finished layout | 54.8% | T8 |
+| tile outline | about 3:2 | core 114.2 x 76.1 um (1.50) | T8 |
+| top channels | at most 10 um | 9.87 um, die 525.2 x 174.4 um | F5 |
+| SLVT share | at most 28% | tile 10.0%, top 7.7% | T8, F5 |
+| power, workload run at TT | | tile 12.98 mW, fabric 108.4 mW | T8, F5 |
+| static IR drop per rail | 0.7% tile, 1.7% top | tile 0.34% VDD, 0.29% VSS; top 0.58% VDD, 0.80% VSS | T8, F5 |
+| DRC and LVS | none | deck and LVS pass at both levels | T8, F5 |
 
 IR drop maps of both rails are in `doc/images/ir_*.png`, drawn by
 `scripts/ir_map.py` from the `ir` check's voltage files.
@@ -57,15 +58,15 @@ four-state reset simulation pass on the final netlists of both levels.
 
 Open, each a row of `signoff/pending`:
 
-- The sum slots' gated clock branches in the tile run 43 ps before the
-  tile's mean arrival at SS and 25 ps after it at FF. The local inputs then
-  need hold buffers at FF that cost setup at SS, so five `local_rx_valid`
-  registers miss hold by up to 1.8 ps in the tile (T7) and the cluster inputs
-  miss setup by 23.1 ps at the top (F4). The next step is a tree whose gated
-  branches keep the same SS to FF ratio as the rest.
-- Flat timing reads the cluster inputs 39.6 ps short of setup at SS (F4).
-- The top's `levels` check stays open until the tile is signed off.
+- Flat timing reads 72 cluster end points short of setup at SS, by up to
+  11.8 ps (F5). They are the `local_rx_valid` and `local_rx_vn` paths of
+  every tile and eight data bits of row 0's east tiles. Flat timing reads
+  these inputs 12 to 17 ps worse than the top's sign-off does through the
+  tile's Liberty view, so the top passes them and flat timing does not.
 - The tile's utilization is 54.8% against 52%.
+
+Four mutants of the fabric and two of the tile survive their benches. The
+tile's two are invisible at its ports (`runs/signoff_third.rst`).
 
 ## Tools
 
@@ -97,12 +98,13 @@ Liberty per corner, netlist, SPEF and SDC in `build/rtr_tile/views`), and
 each, then the project's own checks: scan shift and four-state reset on the
 final netlists (`gatecheck-*`), flat timing and skew across the hierarchy
 (`flat-timing`, `clock-skew`), layout figures (`layout-figures`) and the IR
-maps (`ir-maps`). From an empty `build/` it takes about 4.5 hours on 8
+maps (`ir-maps`). From an empty `build/` it takes about 5 hours on 8
 threads: about 145 minutes for the tile (42 of them in detailed routing, 39
-in the closure stage and 41 in the port window stages), 45 for the top, 50
-for the two sign-off runs and 25 for the project's own checks. These times
-were summed from the stages as they ran for T6, T7 and F4; `make signoff`
-was not timed as one command.
+in the closure stage and 41 in the port window stages), 75 for the top (24
+of them in the cluster input ECO's second routing), 55 for the two sign-off
+runs and 35 for the project's own checks. These times were summed from the
+stages as they ran for T6 to T8, F4 and F5; `make signoff` was not timed as
+one command.
 
 ## Layout of the repository
 

@@ -69,6 +69,7 @@ module rtr_fabric_tb;
   logic              m_axis_tready = 1'b0;
   logic [FLIT_W-1:0] m_axis_tdata;
   logic [ID_W:0]     m_axis_tuser;
+  logic              scan_en = 1'b0;
   logic [33:0]       scan_out;
 
   logic              cluster_rx_valid [CLUSTERS];
@@ -84,7 +85,7 @@ module rtr_fabric_tb;
   rtr_fabric dut (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(1'b0),
+    .scan_en(scan_en),
     .scan_in(34'd0),
     .scan_out(scan_out),
     .cluster0_rx_valid(cluster_rx_valid[0]),
@@ -336,6 +337,7 @@ module rtr_fabric_tb;
   // Reset monitor state
   logic       reset_cycle = 1'b1;
   int         awake_cycles = 0;
+  int         unchecked_until = 8;
 
   // Request stream monitor
   int         stream_cluster = -1;
@@ -709,7 +711,8 @@ module rtr_fabric_tb;
   // Check the ports around a reset
   task automatic watch_reset();
     // Skip the first cycles, since a random start state shows anything until the initial reset reaches every unit.
-    if (cycle < 8) begin
+    // A scan shift inside a reset does the same until the reset has reached every unit again.
+    if (cycle < unchecked_until) begin
       return;
     end
     if (reset_cycle) begin
@@ -1457,6 +1460,133 @@ module rtr_fabric_tb;
     source_gap_percent = 0;
   endtask
 
+  // Shift the scan chains in the middle of a reset, then hold the reset for its minimum length
+  task automatic shift_in_reset(input int shift);
+    int length;
+    int shift_end;
+    length = shift + 12;
+    expected_d = cycle + length + 6;
+    reset_length = length;
+    reset_requests++;
+    note($sformatf("rst_n low for %0d cycles with a scan shift of %0d cycles inside, cycle D is %0d", length, shift,
+                   expected_d));
+    while (unit_rst_n) begin
+      @(negedge clk);
+    end
+    unchecked_until = cycle + shift + RESET_STAGES + 2;
+    scan_en = 1'b1;
+    repeat (shift) @(negedge clk);
+    scan_en = 1'b0;
+    shift_end = cycle;
+    while (!rst_n) begin
+      @(negedge clk);
+    end
+    note($sformatf("rst_n stayed low for %0d cycles after the shift", cycle - shift_end));
+    if (cycle - shift_end < RESET_STAGES + 1) begin
+      fail("bench: the reset after the shift is shorter than the minimum");
+    end
+    while (!unit_rst_n) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Answers sent in consecutive cycles by one cluster must leave m_axis in consecutive cycles, since every
+  // link and the root take one flit per cycle.
+  // Run this first after a shift, while the root's row slot holds data that no flit wrote.
+  task automatic row_burst(input int row);
+    logic [ID_W-1:0] id;
+    int              cluster;
+    int              first_answer;
+    int              last_answer;
+    int              first_result;
+    int              last_result;
+    int              results;
+    int              start;
+    cluster = 4 * row;
+    set_drain(1'b1);
+    set_latency(1);
+    sink_ready_percent = 100;
+    source_gap_percent = 0;
+    answer_enable[cluster] = 1'b0;
+    for (int k = 0; k < merge_entries; k++) begin
+      send(OP_REDUCE, (row == 0) ? ROWS_ROW0 : ROWS_ROW1, 1'b0, 8'h00, cluster_mask(CLUSTERS'(1) << cluster),
+           random32(), 0, id);
+    end
+    wait_received(300);
+    repeat (4) @(negedge clk);
+
+    // Release the answers and time them at the cluster and at m_axis
+    first_answer = -1;
+    last_answer = -1;
+    first_result = -1;
+    last_result = -1;
+    results = 0;
+    answer_enable[cluster] = 1'b1;
+    start = cycle;
+    while (results < merge_entries && cycle - start < 300) begin
+      @(negedge clk);
+      if (cluster_rx_valid[cluster]) begin
+        first_answer = (first_answer < 0) ? cycle : first_answer;
+        last_answer = cycle;
+      end
+      if (m_axis_tvalid && m_axis_tready) begin
+        first_result = (first_result < 0) ? cycle : first_result;
+        last_result = cycle;
+        results++;
+      end
+    end
+    note($sformatf("row %0d burst: %0d answers of cluster %0d in cycles %0d to %0d, %0d results in cycles %0d to %0d",
+                   row, merge_entries, cluster, first_answer, last_answer, results, first_result, last_result));
+    if (results < merge_entries) begin
+      fail($sformatf("row %0d burst: %0d of %0d results within 300 cycles", row, results, merge_entries));
+    end else if (last_result - first_result > last_answer - first_answer) begin
+      fail($sformatf("row %0d burst: answers sent over %0d cycles left m_axis over %0d cycles", row,
+                     last_answer - first_answer + 1, last_result - first_result + 1));
+    end
+    wait_idle(3000);
+    set_latency(8);
+  endtask
+
+  // Leave on the vert link from tile (1,0) to tile (0,0) a result whose lanes read as a config head that
+  // names cluster 0, so that a shift copies it into the idle vert slots of tile (0,0)
+  task automatic config_like_result();
+    logic [ID_W-1:0]   id;
+    logic [FLIT_W-1:0] answer;
+    logic [1:0]        op;
+    for (int tries = 0; tries < 32; tries++) begin
+      wait_idle(3000);
+      send(OP_REDUCE, ROWS_ROW0, 1'b0, 8'h00, cluster_mask(8'b0001_0000), random32(), random_range(0, 3), id);
+      wait_done(id, 1000);
+      answer = partial_sum(4, records[id].tag, id, records[id].digest);
+      op = answer[OP_LSB +: 2];
+      if (answer[3:0] != '0 && (op == OP_WRITE || op == OP_READ) && answer[ADDR_LSB +: ADDR_W] != '0) begin
+        note($sformatf("descriptor %0d left a result of tag %0d that reads as op %0d to address %h on the vert link",
+                       id, records[id].tag, op, answer[ADDR_LSB +: ADDR_W]));
+        return;
+      end
+    end
+    fail("bench: no answer of cluster 4 in 32 tries reads as a config head");
+  endtask
+
+  // Reset with a one-cycle scan shift inside, then check the first bursts on both row links and the
+  // first accesses to every register node
+  task automatic scan_then_reset();
+    note("reset with a scan shift: a result that reads as a config head, then a shift of one cycle inside the reset");
+    set_drain(1'b1);
+    config_like_result();
+    shift_in_reset(1);
+    row_burst(0);
+    row_burst(1);
+    first_accesses("after the shift");
+    serial(OP_READ, ROWS_SPLIT, 1'b0, REG_SCRATCH, 32'hffff_ffff, random32(), 0);
+    serial(OP_READ, ROWS_SPLIT, 1'b0, REG_PSUM_DROPS, 32'hffff_ffff, random32(), 0);
+    serial(OP_READ, ROWS_SPLIT, 1'b0, REG_ERR_STATUS, 32'hffff_ffff, random32(), 0);
+    root_read(REG_SCRATCH);
+    root_read(REG_PSUM_DROPS);
+    stream_rate(20, 1'b0);
+    note("reset with a scan shift: full rate and reset registers after the shift");
+  endtask
+
   // Run 4: reset in mid-traffic at its minimum length
   task automatic run_reset();
     int resets = 3;
@@ -1471,6 +1601,7 @@ module rtr_fabric_tb;
       apply_reset(5);
       after_reset($sformatf("reset %0d", r + 1));
     end
+    scan_then_reset();
     final_checks();
   endtask
 
@@ -1745,9 +1876,9 @@ module rtr_fabric_tb;
     end
   endtask
 
-  // Config accesses to every tile before any request has entered the fabric
-  task automatic first_accesses();
-    note("first accesses: registers of every tile before any request traffic");
+  // Config accesses to every tile before any request has entered the fabric, or right after a shift
+  task automatic first_accesses(input string when);
+    note($sformatf("first accesses: registers of every tile %s", when));
     for (int n = 0; n < CLUSTERS; n++) begin
       serial_read(n, REG_TILE_ID);
       serial_write(n, REG_SCRATCH, random32());
@@ -2246,7 +2377,7 @@ module rtr_fabric_tb;
     void'($value$plusargs("rounds=%d", rounds));
     void'($value$plusargs("bursts=%d", burst_rounds));
     startup();
-    first_accesses();
+    first_accesses("before any request traffic");
     completion_order(rounds);
     simultaneous_results();
     aligned_children();

@@ -51,7 +51,8 @@ Fabric (F5)
 F5 is F4 with the cluster inputs' spare hold buffers removed and the top
 routed again (see the record of the fabric's back end). The first run failed
 only on the pending rows for the setup and the tile's sign-off, which it
-now met, and with them removed it read::
+now met. With them removed, and again after the bench gained the test
+below, it read::
 
    SIGNOFF PASS rtr_fabric: 30 passed; not applicable: frozen, antenna, faults, record
 
@@ -62,16 +63,32 @@ setup, func, SS              +0.7 ps (F4: -23.1 ps on 451 endpoints)
 hold, func and shift, FF     +1.5 ps (F4: +0.08 ps)
 IR drop                      0.58% VDD, 0.80% VSS (limit 1.7%)
 power, workload at TT        108.4 mW
-DRC, LVS                     pass; the deck ran on 191 of the die's 954 windows (29 min)
+DRC, LVS                     pass; the deck ran on 191 of the die's 954 windows (24 to 29 min)
 bench, coverage              pass; 99.4% of lines, 98.5% of branches
-mutants                      all 27 of 30 caught, control 19 of 20
+mutants                      all 28 of 30 caught, control 20 of 20 (first run: 27 and 19)
 levels                       pass, on T8's sign-off
 ============================ ===================================================
 
-Four mutants survive at this level: 20 (the register port's ready term in
+Four mutants survived this bench: 20 (the register port's ready term in
 tile r0c0's switch allocator), 31 (a root merge entry's hit bit held at 0),
 34 (the register arbiter's third requester held eligible) and 109 (the
-root's row-0 slot valid inverted). None has a test that kills it yet.
+root's row-0 slot valid inverted). The reset run then gained a scan shift
+of one cycle inside a reset, held for the minimum length after it, followed
+by a config-like result sent up tile (1,0)'s vertical link and a burst of
+four answers from cluster 0 and then cluster 4 whose results must leave
+``m_axis`` at the answers' rate. The shift leaves chain data in registers
+that no reset reaches, and with it mutant 109 holds back a credit (the
+fourth result leaves three cycles late) and mutant 20 grants the register
+node from an empty slot, which repeats the last access (a repeated
+``PSUM_DROPS`` clear hides the next dropped flit). Both kills rest on that
+shift, and the kill of 20 on the seed of the run.
+
+Mutants 31 and 34 stay. Tile r0c0's register node only ever gets requests
+from its west input, so ``eligible[2]`` is 1 in every cycle after reset and
+mutant 34 changes nothing. ``hit[6]`` matters only when a second row-0 flit
+with entry 3's tag arrives in the cycle after the first, and the root hands
+out a tag again only after its row-0 result has matched, while the tiles
+drop repeated or stray answers, so no port stimulus reaches mutant 31.
 
 Own checks
 ----------

@@ -65,8 +65,9 @@ Open, each a row of `signoff/pending`:
   tile's Liberty view, so the top passes them and flat timing does not.
 - The tile's utilization is 54.8% against 52%.
 
-Four mutants of the fabric and two of the tile survive their benches. The
-tile's two are invisible at its ports (`runs/signoff_third.rst`).
+Two mutants of the fabric and two of the tile survive their benches.
+`runs/signoff_third.rst` gives the reasoning by which each of the four is
+invisible at its level's ports. It was not proven by a tool.
 
 ## Tools
 

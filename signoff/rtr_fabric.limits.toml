@@ -40,3 +40,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_axis_beats_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 96300

@@ -24,3 +24,7 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "bench_port_flits_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 9650

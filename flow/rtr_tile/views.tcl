@@ -58,15 +58,16 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 
-# Read the constraints without their port drivers
+# Read the constraints without their port drivers and delays
 # write_timing_model counts the clock port's driving cell into every arc,
 # which would give the top a clock-to-output about 25 ps too slow and a hold
-# margin that flat timing does not have.
+# margin that flat timing does not have. It ignores port delays, and the
+# check arcs are measured without them.
 set source [open $::env(TILE_VIEW_SDC)]
 set model_sdc $build/rtr_tile_${view}_model.sdc
 set constraints [open $model_sdc w]
 foreach line [split [read $source] "\n"] {
-  if {![regexp {^\s*set_driving_cell\M} $line]} {
+  if {![regexp {^\s*(set_driving_cell|set_input_delay|set_output_delay)\M} $line]} {
     puts $constraints $line
   }
 }
@@ -82,5 +83,5 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name rtr_tile_$view $views/rtr_tile_$view.lib
-puts "views: wrote $views/rtr_tile_$view.lib"
+source flow/common/timing_view.tcl
+write_timing_view rtr_tile_$view $views/rtr_tile_$view.lib

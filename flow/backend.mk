@@ -29,7 +29,7 @@ TILE_WINDOW_ENV = TILE_BUILD=$(TILE_BUILD) TILE_ECO_BUILD=$(TILE_BUILD) ECO_PARA
   ECO_TARGET=$(TILE_BUILD)/6_4_window.odb
 
 TILE_BACKEND_INPUTS := flow/common/platform.tcl flow/common/libraries.tcl flow/common/checks.tcl \
-  flow/common/parasitics.tcl flow/rtr_tile/settings.tcl constraints/rtr_tile_flow.sdc
+  flow/common/parasitics.tcl flow/common/routing.tcl flow/rtr_tile/settings.tcl constraints/rtr_tile_flow.sdc
 
 # Run one back-end stage into its folder's log
 # $(1) is the folder, $(2) the log name, $(3) the script and $(4) its
@@ -56,7 +56,7 @@ tile-eco: $(TILE_ECO_BUILD)/6_final.gds
 
 # Clock tree, repair and legalization
 # Each stage follows a hash stamp of its inputs, as the front end does.
-$(eval $(call tile_stamp,6_1_cts,$(TILE_PLACED_DB) flow/rtr_tile/cts.tcl $(TILE_BACKEND_INPUTS)))
+$(eval $(call tile_stamp,6_1_cts,$(TILE_PLACED_DB) flow/rtr_tile/cts.tcl flow/rtr_tile/clone_gates.tcl $(TILE_BACKEND_INPUTS)))
 $(TILE_BUILD)/6_1_cts.odb: $(TILE_BUILD)/stamps/6_1_cts.sha256
 	$(call tile_backend_run,$(TILE_BUILD),6_1_cts,flow/rtr_tile/cts.tcl,TILE_BUILD=$(TILE_BUILD) TILE_PLACED_DB=$(TILE_PLACED_DB))
 	@cat $(TILE_BUILD)/reports/6_1_cts_summary.txt
@@ -97,10 +97,10 @@ $(TILE_SWAP)/edits_1.tcl $(TILE_SWAP)/edits_2.tcl $(TILE_SWAP)/edits_3.tcl &: $(
 	WINDOW_SWAPS_ONLY=1 THREADS=$(TILE_BACKEND_THREADS) flow/rtr_tile/window.sh $(TILE_BUILD)/6_4_window.odb $(TILE_SWAP) > $(TILE_BUILD)/logs/6_5_plan.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/6_5_plan.log; exit 1; }
 	@grep "^window_plan: round\|^window: final" $(TILE_BUILD)/logs/6_5_plan.log
 
-# The listed swaps follow the plan's, for what the plan's rules miss.
-$(eval $(call tile_stamp,6_5_swap,$(foreach round,1 2 3,$(TILE_SWAP)/edits_$(round).tcl) $(TILE_BUILD)/6_4_window.odb flow/rtr_tile/swap.tcl flow/rtr_tile/swaps.tcl))
+# Apply the plan's swaps, which keep every wire
+$(eval $(call tile_stamp,6_5_swap,$(foreach round,1 2 3,$(TILE_SWAP)/edits_$(round).tcl) $(TILE_BUILD)/6_4_window.odb flow/rtr_tile/swap.tcl))
 $(TILE_BUILD)/6_5_swap.odb: $(TILE_BUILD)/stamps/6_5_swap.sha256
-	$(call tile_backend_run,$(TILE_BUILD),6_5_swap,flow/rtr_tile/swap.tcl,SWAP_SOURCE=$(TILE_BUILD)/6_4_window.odb SWAP_TARGET=$@ SWAP_EDITS="$$(ls $(TILE_SWAP)/edits_*.tcl) flow/rtr_tile/swaps.tcl")
+	$(call tile_backend_run,$(TILE_BUILD),6_5_swap,flow/rtr_tile/swap.tcl,SWAP_SOURCE=$(TILE_BUILD)/6_4_window.odb SWAP_TARGET=$@ SWAP_EDITS="$$(ls $(TILE_SWAP)/edits_*.tcl)")
 
 # Fill, checks, final database, DEF and GDS, for the tile and for its ECO
 $(eval $(call tile_stamp,6_final,$(TILE_BUILD)/6_5_swap.odb flow/rtr_tile/finish.tcl flow/common/stream.tcl $(TILE_BACKEND_INPUTS)))
@@ -138,7 +138,7 @@ $(TILE_VIEWS)/rtr_tile_TT.spef $(TILE_VIEWS)/rtr_tile_FF.spef: $(TILE_VIEWS)/rtr
 	@test -f $@
 
 # One corner in each session
-$(foreach corner,SS TT FF,$(eval $(call tile_stamp,views_$(corner),$(TILE_VIEWS)/rtr_tile_$(corner).spef flow/rtr_tile/views.tcl $(TILE_VIEW_SDC) $(TILE_BACKEND_INPUTS))))
+$(foreach corner,SS TT FF,$(eval $(call tile_stamp,views_$(corner),$(TILE_VIEWS)/rtr_tile_$(corner).spef flow/rtr_tile/views.tcl flow/common/timing_view.tcl $(TILE_VIEW_SDC) $(TILE_BACKEND_INPUTS))))
 $(TILE_VIEWS)/rtr_tile_%.lib: $(TILE_BUILD)/stamps/views_%.sha256
 	$(call tile_backend_run,$(TILE_BUILD),views_$*,flow/rtr_tile/views.tcl,TILE_BUILD=$(TILE_BUILD) VIEW=$* TILE_VIEW_SDC=$(TILE_VIEW_SDC))
 

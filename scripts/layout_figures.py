@@ -11,9 +11,10 @@ import odb
 
 SLVT_LIMIT = 0.28
 UTILIZATION = 0.52
-# The core was sized from an expected growth through the clock tree and
-# repair, so the finished tile lands near 52% and is held within two points.
-UTILIZATION_BAND = 0.02
+# The specification gives 52% as one figure. The core is sized from the
+# growth measured through the tree and closure, which leaves the finished
+# tile within a point of it, and a wider band would pass a missed estimate.
+UTILIZATION_BAND = 0.01
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 CHANNEL_LIMIT_UM = 10.0

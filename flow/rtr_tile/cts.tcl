@@ -18,16 +18,26 @@ source flow/common/parasitics.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 estimate_parasitics -placement
 
+# Clone the clock gates next to their registers
+source flow/rtr_tile/clone_gates.tcl
+clone_clock_gates $gate_clone_limit $gate_clone_master
+detailed_placement
+estimate_parasitics -placement
+
 # Build the tree from the clk pin
 # The tree takes LVT buffers like the flops. Clock wires are estimated on M5
-# (set_wire_rc in the common parasitics), not at the kit's 51 ohm/um. The
-# ICGx1 gates stay as synthesized, since ICG* is kept from repair, and each
-# drives a subtree of its own.
+# (set_wire_rc in the common parasitics), not at the kit's 51 ohm/um. Only
+# clk is built, so each gate clone drives its registers straight. The gates
+# are sinks of their own clusters, which keeps them apart from the ungated
+# registers' leaves.
 set clock_buffers [list BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L]
 puts "cts: building the tree"
 repair_clock_inverters
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+lassign $clock_sink_cluster sink_size sink_diameter
+lassign $clock_gate_cluster gate_size gate_diameter
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -clk_nets clk \
+  -sink_clustering_enable -sink_clustering_size $sink_size -sink_clustering_max_diameter $sink_diameter \
+  -macro_clustering_size $gate_size -macro_clustering_max_diameter $gate_diameter -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -128,18 +128,8 @@ foreach name [lsort -unique $::eco_nets] {
 puts "eco: [llength $changed] cells changed, [dict size $touched] nets touched"
 
 # Remove every signal wire
-# Read back from disk, the detailed router routes every net again from the
-# incremental guides, and with the old wires still in place it marked about
-# a million shorts and crashed. All signal wires are removed, and the guides
-# keep the routing close to the old one.
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-}
+source flow/common/routing.tcl
+set cleared [remove_signal_wires]
 puts "eco: removed the wires of $cleared nets"
 
 # Route again

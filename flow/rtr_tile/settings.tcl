@@ -8,10 +8,12 @@ set flop_vt LVT
 set logic_vts {LVT RVT SLVT}
 
 # Floorplan
-# The clock tree and repair grow a scan netlist by 8 to 24%, the less the
-# closer timing is met, so 12% is expected here.
+# The scan netlist grows by the clock tree, repair and hold buffers. With the
+# clock gates cloned next to their registers, a trial tree on T8's placement
+# left 4,409 um2 of cells and taps, and T8's routing and closure added 1.5%
+# to its tree stage's area, which is 11% over the scan netlist.
 set target_utilization 0.52
-set final_growth 0.12
+set final_growth 0.11
 set core_aspect 1.5
 set die_margin 1.08
 set tap_distance 25
@@ -33,6 +35,14 @@ set via_m6_m7_pitch 0.08
 
 # Scan
 set chain_columns 4
+
+# Clock tree
+# Each clock gate is cloned for every group of up to this many registers, and
+# the clones are strong enough to drive their group without a buffer.
+set gate_clone_limit 16
+set gate_clone_master ICGx4_ASAP7_75t_L
+set clock_sink_cluster {30 60}
+set clock_gate_cluster {8 40}
 
 # Placement
 set min_routing_layer M2

@@ -27,9 +27,9 @@ set outside [at_mean_arrival clk]
 # Local port
 set local_inputs [get_ports -filter "direction == input" local_*]
 set local_outputs [get_ports -filter "direction == output" local_*]
-set_input_delay {*}$outside -max 630 $local_inputs
+set_input_delay {*}$outside -max 650 $local_inputs
 set_input_delay {*}$outside -min -15 $local_inputs
-set_output_delay {*}$outside -max 630 $local_outputs
+set_output_delay {*}$outside -max 650 $local_outputs
 set_output_delay {*}$outside -min -15 $local_outputs
 
 # Mesh links

@@ -242,7 +242,7 @@ shift. No chain ends on a reset stage's first flip-flop.
 
 A gate's enable must settle before the gate's own clock, which runs about
 150 ps ahead of the registers' clock. A gate's enable therefore never depends
-on a local input, which arrives 630 ps into the cycle. The VN1 slots of
+on a local input, which arrives 650 ps into the cycle. The VN1 slots of
 ``local_rx`` and of the vertical port open the gate of the slot that the write
 pointer names in every cycle, and the slot takes the link whether or not a
 flit comes. Only the slot written in the previous cycle is read.
@@ -255,7 +255,7 @@ path                            budget
 =============================== ==============================================
 top ``clusterN_*`` ports        578 ps input and output delay (65% of 889 ps)
 top ``s_axis_*``, ``m_axis_*``  400 ps input and output delay
-tile ``local_*``                630 ps input and output delay; hold -15 ps
+tile ``local_*``                650 ps input and output delay; hold -15 ps
 tile ``east_*``, ``west_*``,    300 ps input and 680 ps output delay; hold
 ``vert_*``                      15 ps on inputs and -55 ps on outputs
 neighbouring tiles' clocks      within 40 ps of each other
@@ -271,13 +271,26 @@ Local port
 ~~~~~~~~~~
 
 The cluster drives and samples its port straight from its accumulators, so the
-top gives it 578 ps each way. Between the top's pins and the tile's pins lie a
-strip buffer and its wire (about 37 ps at SS with derate), and the tile's clock
-can sit up to 15 ps from the top's mean arrival. The tile's local budget is
-therefore 578 + 37 + 15 = 630 ps, which leaves 889 - 27 - 630 = 232 ps inside
-the tile for the first register or the last one. For hold, the top lets the
-cluster's data change 0 ps after the edge, and the tile's clock can be 15 ps
-late, so the tile assumes -15 ps on both directions.
+top gives it 578 ps each way. Three things lie between that budget and the
+tile's own, which counts from the tile's mean arrival one trunk later:
+
+* the strip buffer and its wire, 21 ps at SS with derate on the east columns
+  of F5 and 50 ps on the west column, where the top's hold repair added a
+  buffer;
+* OCV on the trunk, which acts twice, since the top's budget starts from a
+  register that is 5% late and the tile's capture clock is 5% early. That is
+  10% of the trunk's nominal latency to the tile's ``clk`` pin, 30 ps on F5
+  (296 ps at SS);
+* the offset of the tile's mean arrival from the top's, from 7 ps early on the
+  east columns to 13 ps late on the west column of F5 (flat skew report).
+
+The sum of the three was at most 50 + 30 - 13 = 67 ps on F5 (cluster 0), and
+the tile's local budget is 578 + 67 + 5 = 650 ps, which leaves
+889 - 27 - 650 = 212 ps inside the tile for the first register or the last
+one. Flat timing of F5 on T8, closed to the plan's 630 ps, which left the
+trunk's OCV out, missed setup by 11.8 ps on these inputs. For hold, the top
+lets the cluster's data change 0 ps after the edge, and the tile's clock can be
+15 ps late, so the tile assumes -15 ps on both directions.
 
 Mesh links
 ~~~~~~~~~~
@@ -306,12 +319,23 @@ The difference of 40 ps is the allowed clock skew between neighbours.
 Floorplan
 ---------
 
-The tile holds about 27,000 cells, about 4,300 um\ :sup:`2` of cell area. Scan,
-the clock tree and repair add 8 to 24% to the synthesized area, and the 52%
-utilization applies to the finished layout, so the core is sized from the
-expected final area. At 52% the core is about 8,300 um\ :sup:`2`, which as a
-3:2 rectangle is about 112 by 75 um. The exact core follows from the first
-synthesis and is recorded in the run records.
+The tile holds about 25,000 cells at synthesis, 3,631 um\ :sup:`2`, and the
+scan flip-flops add 352 um\ :sup:`2`. The 52% utilization applies to the
+finished layout (cells and taps over the core), so the core is sized from the
+scan netlist's growth through the clock tree, repair and closure. T6 to T8 were
+sized for 12% and grew by 20% (T8 finished at 4,765 um\ :sup:`2` with its
+taps, 54.8%), most of it in a clock tree of 808 buffers and 470 dummy loads.
+With the clock gates cloned next to their registers (see `Clock tree`_), the
+tree stage left 4,409 um\ :sup:`2` on T8's placement, and routing and closure
+added 1.5% on T8, so the core is sized for 11% growth, about 114 by 76 um.
+
+The die-area goals are ceilings taken from T8. Its finished cells and taps at
+52% need a core of about 117.2 by 78.2 um at 3:2, which with the 1.08 um die
+margin gives a die of about 9,590 um\ :sup:`2`. The ceiling of
+9,650 um\ :sup:`2` covers row and site rounding. The fabric's ceiling of
+96,300 um\ :sup:`2` is F5's die with four such tiles across, two high and
+channels of at most 10 um. A tile with fewer cells than T8 comes out below its
+ceiling, and the fabric with it.
 
 East and west links sit on the short edges, the local port on the outer long
 edge and the vertical link on the inner one. ``east_tx`` bit *i* sits at the
@@ -341,6 +365,15 @@ The root's branch is padded to the tiles' insertion delay, taken from the
 routed tile's views, so that the root's AXI registers and the tiles' port
 registers share one mean arrival. Inside a tile the tree starts at the middle
 of the inner edge.
+
+The tile's gates each drive 128 to 248 registers in the RTL. The flow gives
+every group of up to 16 of them a clone of the gate (ICGx4), placed at the
+group's centre, and builds the tree of ``clk`` alone, so each clone drives its
+registers straight and the tree reaches the clones and the ungated registers.
+Built this way, T8's placement had 188 ps of insertion at SS instead of 258 ps,
+and a tree of 160 buffers instead of 808. OCV takes 5% of every picosecond of
+insertion on each path that enters or leaves the tile, so the shorter tree
+also narrows the spread between SS and FF on the local port.
 
 The root's own tree is built first from the port, so that its clock gates'
 branches are balanced against its other registers, and the trunk's first

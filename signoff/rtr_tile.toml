@@ -16,8 +16,8 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "local_*"
-input_ns = [-0.015, 0.63]
-output_ns = [-0.015, 0.63]
+input_ns = [-0.015, 0.65]
+output_ns = [-0.015, 0.65]
 
 [[timing.port]]
 name = "east_*"

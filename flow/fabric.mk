@@ -66,26 +66,22 @@ $(FABRIC_BUILD)/6_2_route.odb: $(FABRIC_BUILD)/6_1_cts.odb flow/rtr_fabric/route
 	$(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/6_2_route.log flow/rtr_fabric/route.tcl > /dev/null
 	@cat $(FABRIC_BUILD)/reports/6_2_route_summary.txt
 
-# Threshold swaps on the routed top, which keep every wire
-$(FABRIC_BUILD)/6_3_swap.odb: $(FABRIC_BUILD)/6_2_route.odb flow/rtr_tile/swap.tcl flow/rtr_fabric/swaps.tcl
-	SWAP_SOURCE=$< SWAP_TARGET=$@ SWAP_EDITS=flow/rtr_fabric/swaps.tcl THREADS=$(FABRIC_THREADS) \
-	  openroad -no_init -exit -log $(FABRIC_BUILD)/logs/6_3_swap.log flow/rtr_tile/swap.tcl > /dev/null
-
 # Cluster input plan and its ECO
 # The flow's two-corner repair adds hold buffers on the cluster inputs that
 # the single-corner reports of the routed top show to be spare. The plan
 # removes those that keep the hold margin and swaps the rest of a short
-# input to SLVT, and the ECO routes the top again.
+# input to SLVT. It also slows the top's own registers that launch a hold
+# miss at FF, which that repair reads as met. The ECO routes the top again.
 FABRIC_WINDOW := $(FABRIC_BUILD)/window
-$(FABRIC_WINDOW)/edits.tcl: $(FABRIC_BUILD)/6_3_swap.odb flow/rtr_fabric/window.sh flow/rtr_fabric/window.tcl \
+$(FABRIC_WINDOW)/edits.tcl: $(FABRIC_BUILD)/6_2_route.odb flow/rtr_fabric/window.sh flow/rtr_fabric/window.tcl \
   flow/rtr_fabric/window_plan.py flow/rtr_tile/window_extract.tcl $(FABRIC_SDC) constraints/rtr_fabric_shift.sdc
 	mkdir -p $(FABRIC_BUILD)/logs
 	TILE_ABSTRACT=$(TILE_ABSTRACT) THREADS=$(FABRIC_THREADS) flow/rtr_fabric/window.sh $< $(FABRIC_WINDOW) \
 	  > $(FABRIC_BUILD)/logs/6_4_plan.log 2>&1 || { tail -20 $(FABRIC_BUILD)/logs/6_4_plan.log; exit 1; }
 	@grep "^window_plan:" $(FABRIC_BUILD)/logs/6_4_plan.log
 
-$(FABRIC_BUILD)/6_4_trim.odb: $(FABRIC_WINDOW)/edits.tcl $(FABRIC_BUILD)/6_3_swap.odb flow/rtr_fabric/trim.tcl
-	TRIM_SOURCE=$(FABRIC_BUILD)/6_3_swap.odb TRIM_TARGET=$@ TRIM_EDITS=$< \
+$(FABRIC_BUILD)/6_4_trim.odb: $(FABRIC_WINDOW)/edits.tcl $(FABRIC_BUILD)/6_2_route.odb flow/rtr_fabric/trim.tcl flow/common/routing.tcl
+	TRIM_SOURCE=$(FABRIC_BUILD)/6_2_route.odb TRIM_TARGET=$@ TRIM_EDITS=$< \
 	  $(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/6_4_trim.log flow/rtr_fabric/trim.tcl > /dev/null
 	@cat $(FABRIC_BUILD)/reports/6_4_trim_summary.txt
 

@@ -25,3 +25,15 @@ foreach corner {SS FF} {
   }
   read_liberty -corner $corner $tile_views/rtr_tile_$corner.lib
 }
+
+# Set the routing layers and their reserve
+# The root column is as dense as a tile, so M2 and M3 keep the tile's
+# reserve. Above the tiles only M7 is free, and the channels carry the mesh
+# links straight across, so M4 to M7 lose only a fifth.
+proc set_fabric_routing_layers {} {
+  global min_routing_layer max_routing_layer min_clock_layer
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  set_global_routing_layer_adjustment M2 0.50
+  set_global_routing_layer_adjustment M3 0.30
+  set_global_routing_layer_adjustment M4-$max_routing_layer 0.20
+}

@@ -11,15 +11,7 @@ set ::clock_tree_built 1
 read_constraints constraints/rtr_fabric_flow.sdc
 source flow/common/parasitics.tcl
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-
-# Reserve routing resources
-# The root column is as dense as a tile, so M2 and M3 keep the tile's
-# reserve. Above the tiles only M7 is free, and the channels carry the mesh
-# links straight across, so M4 to M7 lose only a fifth.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-$max_routing_layer 0.20
+set_fabric_routing_layers
 
 # Route globally
 puts "route: global routing"

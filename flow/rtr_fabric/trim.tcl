@@ -10,19 +10,11 @@ set ::clock_tree_built 1
 read_constraints constraints/rtr_fabric_flow.sdc
 source flow/common/parasitics.tcl
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-$max_routing_layer 0.20
+set_fabric_routing_layers
 
-# Read the plan
-# An empty list would make remove_buffers strip every buffer of the top, the
-# clock tree too, so the plan must name at least one, and each must be a
-# buffer of the top's own.
+# Read the plan and apply its swaps
+# Each name must be a buffer of the top's own.
 source $::env(TRIM_EDITS)
-if {[llength $window_removals] == 0} {
-  error "trim: the plan removes no buffer"
-}
 set touched {}
 foreach name $window_removals {
   set inst [$block findInst $name]
@@ -36,6 +28,18 @@ foreach name $window_removals {
 }
 
 # Remove the buffers
+# An empty list would make remove_buffers strip every buffer of the top, the
+# clock tree too, and swaps alone keep every wire.
+if {[llength $window_removals] == 0} {
+  write_db $::env(TRIM_TARGET)
+  set summary [open $reports/6_4_trim_summary.txt w]
+  puts $summary "hold buffers removed 0, threshold swaps only, routing kept"
+  puts $summary "run time [expr {[clock seconds] - $started}] s"
+  close $summary
+  puts [exec cat $reports/6_4_trim_summary.txt]
+  puts "trim: wrote $::env(TRIM_TARGET)"
+  exit
+}
 remove_buffers {*}$window_removals
 set left 0
 foreach name $window_removals {
@@ -50,14 +54,8 @@ puts "trim: removed [llength $window_removals] hold buffers, [dict size $touched
 # Incremental global routing stops on this database (GRT-0703, a pin without
 # a segment of the old routing), so the top is routed again from its
 # unchanged placement, with the route stage's settings.
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-}
+source flow/common/routing.tcl
+set cleared [remove_signal_wires]
 puts "trim: removed the wires of $cleared nets"
 
 # Route again

@@ -7,6 +7,8 @@ folder=$2
 margin=${WINDOW_MARGIN:-3}
 swap_margin=${WINDOW_SWAP_MARGIN:-0.5}
 setup_goal=${WINDOW_SETUP_GOAL:-20}
+hold_goal=${WINDOW_HOLD_GOAL:-1}
+launch_setup=${WINDOW_LAUNCH_SETUP:-60}
 mkdir -p "$folder"
 rm -f "$folder"/edits.tcl "$folder"/*.tsv
 
@@ -19,7 +21,7 @@ WINDOW_DB=$db WINDOW_SPEF=$folder/window.spef THREADS=${THREADS:-8} \
 # Report each mode and corner in a session of its own
 pids=()
 for session in func_SS func_FF shift_FF; do
-  MODE=${session%_*} CORNER=${session#*_} WINDOW_DB=$db WINDOW_SPEF=$folder/window.spef \
+  MODE=${session%_*} CORNER=${session#*_} WINDOW_DB=$db WINDOW_SPEF=$folder/window.spef WINDOW_HOLD_GOAL=$hold_goal \
     WINDOW_OUT=$folder/$session.tsv TILE_ABSTRACT=$TILE_ABSTRACT \
     openroad -no_init -no_splash -threads 1 -exit flow/rtr_fabric/window.tcl > "$folder/$session.log" 2>&1 &
   pids+=($!)
@@ -35,4 +37,5 @@ done
 
 # Plan the edits
 python3 flow/rtr_fabric/window_plan.py --margin "$margin" --swap-margin "$swap_margin" --setup-goal "$setup_goal" \
+  --launch-setup "$launch_setup" \
   --slow "$folder/func_SS.tsv" --fast "$folder/func_FF.tsv" --fast "$folder/shift_FF.tsv" --out "$folder/edits.tcl"

@@ -48,5 +48,30 @@ foreach port [get_ports {cluster*_rx_valid cluster*_rx_vn cluster*_rx_data[*] cl
   puts $out [format "port\t%s\t%s\t%.2f\t%s" [get_full_name $port] $side [get_property $path slack] [join $cells " "]]
   incr count
 }
+
+# Write the top's own hold misses and the setup of each register's launches
+# A register that launches a hold miss at FF can take a slower threshold
+# where its launches keep setup at SS. Tile pins are the views' and stay out.
+set launches 0
+if {$side eq "min"} {
+  set hold_goal $::env(WINDOW_HOLD_GOAL)
+  foreach end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $hold_goal] {
+    set start [get_property $end startpoint]
+    if {[$start is_top_level_port]} continue
+    set inst [$start instance]
+    if {[string match u_tile_* [get_full_name $inst]]} continue
+    puts $out [format "hold\t%s\t%s\t%.2f" [get_full_name $inst] [get_property $inst ref_name] [get_property $end slack]]
+    incr launches
+  }
+} else {
+  foreach pin [all_registers -output_pins] {
+    set inst [$pin instance]
+    if {[string match u_tile_* [get_full_name $inst]]} continue
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack > 1e6} continue
+    puts $out [format "launch\t%s\t%s\t%.2f" [get_full_name $inst] [get_property $inst ref_name] $slack]
+    incr launches
+  }
+}
 close $out
-puts "window: $mode $corner, $count cluster inputs written to $::env(WINDOW_OUT)"
+puts "window: $mode $corner, $count cluster inputs and $launches register lines written to $::env(WINDOW_OUT)"

@@ -74,11 +74,12 @@ cluster holds one credit count for the link, so every flit that it sends takes
 a credit. A cluster must answer a request only after it has received the
 request's tail. An earlier answer could complete the reduction at the root
 while the root is still sending the payload, and the root could then hand out
-the tag again. A VN0 flit on ``local_rx`` is dropped and counted, and its credit is
-returned in the same cycle as a written flit's would be, so a cluster that
-sends one loses nothing. While the three initial credits are still being sent
-after reset, a credit for a written flit waits behind them, one pulse per
-cycle, so that no pulse is lost.
+the tag again. The cluster models of both testbenches and both protocol models
+answer only after the tail. A VN0 flit on ``local_rx`` is dropped and counted,
+and its credit is returned in the same cycle as a written flit's would be, so
+a cluster that sends one loses nothing. While the three initial credits are
+still being sent after reset, a credit for a written flit waits behind them,
+one pulse per cycle, so that no pulse is lost.
 
 Other tile pins
 ~~~~~~~~~~~~~~~
@@ -257,6 +258,8 @@ The bounds that the tile guarantees are:
   output in its set has a credit, no other packet owns or is granted one of
   them, no VN1 result competes for one of them, a merge entry is free when the
   packet expects answers, and no earlier flit waits in the same input buffer.
+  Both testbenches and both protocol models assume this definition, and the
+  tile testbench and the pipeline model check the bound with it.
 - A completed reduction leaves (its result is on the parent ``tx``) at most 5
   cycles after its last child's flit was on its input, provided the parent link
   has a VN1 credit throughout, and either it is the only result for that parent

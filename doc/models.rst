@@ -185,8 +185,8 @@ and the tile, section Cycle timing of a tile.
 
 - A head that met no contention while it waited at the front of its buffer
   appears on every routed output at most 4 cycles after it was on its input.
-  Contention is as the interface defines it, plus a missing merge entry (see
-  the findings).
+  Contention is as the interface defines it, which includes a missing merge
+  entry (see the findings).
 - A completed reduction leaves at most 5 cycles after its last child's flit
   was on its input, unless its parent link ran out of VN1 credits, or another
   result for the same parent waited while a request flit left on the parent
@@ -280,7 +280,7 @@ message_fault6     the vertical input issues from any slot            flit out o
 message_fault7     an entry overwrites its sum instead of adding      result is not the sum of its children
 message_fault8     a cluster answers as soon as it has the head       reduction completes while the root still
                                                                       sends its request
-pipeline_worded    the head bound as the interface words it           head crossed later than its bound
+pipeline_worded    the head bound without the free merge entry        head crossed later than its bound
 pipeline_fault1    a mesh output is released when the head leaves     packets interleave on a mesh output
 pipeline_fault2    an entry adds one partial sum per cycle            result is not the sum of its children
 pipeline_fault3    the free list keeps the entries taken this cycle   head takes an entry that is in use
@@ -353,7 +353,12 @@ others.
   all added in the next cycle.
 - The root sends a flit of a split descriptor only when both row links have a
   credit, so that both copies leave in the same cycle.
-- A cluster answers after it has received the tail.
+
+Two rules that the models first had to choose are now part of Interface of the
+fabric and the tile: a cluster answers only after it has received the tail
+(section Local port of the tile), and the head bound also needs a free merge
+entry and no earlier flit waiting at the same input (section Cycle timing of a
+tile).
 
 Counterexamples and tests
 -------------------------

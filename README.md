@@ -1,5 +1,7 @@
 # Bataan-RTR
 
+![Routed fabric, M1 to M7: root column at the west, eight tiles, row 1 mirrored](doc/images/rtr_fabric_routed.png)
+
 Bataan-RTR is the multicast and partial-sum reduction fabric of an edge vision
 NPU, built in ASAP7 for 1.125 GHz (889 ps at SS). It takes 128-bit AXI4-Stream
 descriptors from the global buffer, delivers each as a multicast packet to the
@@ -7,8 +9,6 @@ named ones of eight compute clusters, and adds their INT32 partial sums on the
 way back, so the global buffer gets one result per descriptor. One router tile,
 `rtr_tile`, is hardened and placed eight times as a two-by-four mesh, and the
 top, `rtr_fabric`, holds the root unit at the west end.
-
-![Placed fabric: root column at the west, eight tiles, row 1 mirrored](doc/images/rtr_fabric_placed.png)
 
 The design is **not signed off** as a whole. Both levels run from RTL to
 GDS, and the last whole `signoff` run of each ends `SIGNOFF PASS`: the tile
@@ -46,6 +46,8 @@ one corner a session with its own extracted parasitics.
 
 IR drop maps of both rails are in `doc/images/ir_*.png`, drawn by
 `scripts/ir_map.py` from the `ir` check's voltage files.
+
+![Routed tile with its cells coloured by unit, its pins and the M5 to M7 power straps](doc/images/rtr_tile_units.png)
 
 ## Status
 
@@ -120,5 +122,6 @@ one command.
 | `signoff/` | sign-off configurations and the specification's locked limits |
 | `designs/` | design files for the sign-off command |
 | `doc/` | specification, interface, design review, models |
+| `doc/integration.rst` | notes for placing the fabric in the NPU: outline, pins, supply, clock, budgets, reset, scan and views |
 | `runs/` | the run table and the records of runs that decided something |
 | `tests/` | unit tests of the reference model and the project's own test inputs |

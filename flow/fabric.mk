@@ -103,7 +103,7 @@ $(TILE_ABSTRACT_OUT)/rtr_tile.lef: $(TILE_PLACED) flow/rtr_fabric/abstract.tcl
 	TILE_PLACED=$(TILE_PLACED) TILE_ABSTRACT=$(TILE_ABSTRACT_OUT) TILE_SDC=$(TILE_ABSTRACT_SDC) VIEW=lef \
 	  openroad -no_init -exit -log $(TILE_ABSTRACT_OUT)/logs/lef.log flow/rtr_fabric/abstract.tcl
 
-$(TILE_ABSTRACT_OUT)/rtr_tile_%.lib: $(TILE_PLACED) flow/rtr_fabric/abstract.tcl $(TILE_ABSTRACT_SDC)
+$(TILE_ABSTRACT_OUT)/rtr_tile_%.lib: $(TILE_PLACED) flow/rtr_fabric/abstract.tcl flow/common/timing_view.tcl $(TILE_ABSTRACT_SDC)
 	mkdir -p $(TILE_ABSTRACT_OUT)/logs
 	TILE_PLACED=$(TILE_PLACED) TILE_ABSTRACT=$(TILE_ABSTRACT_OUT) TILE_SDC=$(TILE_ABSTRACT_SDC) VIEW=$* \
 	  openroad -no_init -exit -log $(TILE_ABSTRACT_OUT)/logs/$*.log flow/rtr_fabric/abstract.tcl

@@ -27,7 +27,7 @@ FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_VIEWS)/rtr_tile.v
   $(foreach corner,$(FLAT_CORNERS),$(FLAT_TILE_VIEWS)/rtr_tile_$(corner).spef) \
   $(foreach mode,$(FLAT_MODES),constraints/rtr_fabric_$(mode).sdc) scripts/flat_load.tcl flow/common/platform.tcl
 
-.PHONY: flat-timing clock-skew flat-dev flat-dev-timing flat-dev-skew flat-cases flat-dev-cases
+.PHONY: view-difference flat-timing clock-skew flat-dev flat-dev-timing flat-dev-skew flat-cases flat-dev-cases
 
 flat-dev:
 	$(FLAT_MAKE) -k $(FLAT_DEV) flat-timing clock-skew
@@ -122,3 +122,20 @@ flat-cases: $(FLAT_INPUTS) $(FLAT_CASES)/rtr_tile_dropped.spef
 	  | tclsh > $(FLAT_CASES)/summary.log 2>&1; test $$? -ne 0
 	grep -q "timing_func_TT.csv is missing" $(FLAT_CASES)/summary.log
 	@echo "flat: every case failed as meant"
+
+# Cluster port slacks through the tile's views against flat timing
+VIEW_SESSION_DIR ?= build/signoff/rtr_fabric/timing/func
+$(FLAT_BUILD)/ports_flat_%.tsv: $(FLAT_INPUTS) scripts/view_ports.tcl
+	@mkdir -p $(@D)/logs
+	$(call flat_env,func,$*) FLAT_OUT=$(@D) VIEW_KIND=flat VIEW_OUT=$@ \
+	  $(FLAT_STA) scripts/view_ports.tcl > $(@D)/logs/ports_flat_$*.log 2>&1 || { tail -5 $(@D)/logs/ports_flat_$*.log; exit 1; }
+
+$(FLAT_BUILD)/ports_views_%.tsv: $(FLAT_TOP_NETLIST) scripts/view_ports.tcl
+	@mkdir -p $(@D)/logs
+	FLAT_MODE=func FLAT_CORNER=$* VIEW_KIND=views VIEW_OUT=$@ VIEW_SESSION=$(VIEW_SESSION_DIR)/$*/sta.tcl \
+	  VIEW_NETLIST=$(FLAT_TOP_NETLIST) $(FLAT_STA) scripts/view_ports.tcl > $(@D)/logs/ports_views_$*.log 2>&1 \
+	  || { tail -5 $(@D)/logs/ports_views_$*.log; exit 1; }
+
+view-difference: $(foreach side,flat views,$(foreach corner,SS FF,$(FLAT_BUILD)/ports_$(side)_$(corner).tsv))
+	$(PYTHON) scripts/view_difference.py --pair "setup SS" $(FLAT_BUILD)/ports_flat_SS.tsv $(FLAT_BUILD)/ports_views_SS.tsv \
+	  --pair "hold FF" $(FLAT_BUILD)/ports_flat_FF.tsv $(FLAT_BUILD)/ports_views_FF.tsv --out $(FLAT_BUILD)/view_difference.txt

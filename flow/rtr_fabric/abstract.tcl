@@ -24,14 +24,15 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 
-# Read the tile's constraints without their port drivers
+# Read the tile's constraints without their port drivers and delays
 # write_timing_model counts the clock port's driving cell into every arc,
 # which would give the top a clock-to-output 25 ps too slow and a hold margin
-# that flat timing does not have.
+# that flat timing does not have. The check arcs are measured without port
+# delays, which the model ignores anyway.
 set source [open $::env(TILE_SDC)]
 set constraints [open $out/rtr_tile_$view.sdc w]
 foreach line [split [read $source] "\n"] {
-  if {![regexp {^\s*set_driving_cell\M} $line]} {
+  if {![regexp {^\s*(set_driving_cell|set_input_delay|set_output_delay)\M} $line]} {
     puts $constraints $line
   }
 }
@@ -47,5 +48,5 @@ read_sdc $out/rtr_tile_$view.sdc
 # Write the timing view
 source flow/common/parasitics.tcl
 estimate_parasitics -placement
-write_timing_model -library_name rtr_tile_$view $out/rtr_tile_$view.lib
-puts "abstract: wrote $out/rtr_tile_$view.lib"
+source flow/common/timing_view.tcl
+write_timing_view rtr_tile_$view $out/rtr_tile_$view.lib [expr {$view eq "FF" ? "earliest" : "latest"}]

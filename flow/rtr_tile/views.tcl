@@ -83,5 +83,7 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
+# The FF view times hold at the top, so its clock-to-output arcs take the
+# earliest path, and the other views the latest.
 source flow/common/timing_view.tcl
-write_timing_view rtr_tile_$view $views/rtr_tile_$view.lib
+write_timing_view rtr_tile_$view $views/rtr_tile_$view.lib [expr {$view eq "FF" ? "earliest" : "latest"}]

@@ -17,6 +17,18 @@ FABRIC_SDC = constraints/rtr_fabric_flow.sdc constraints/rtr_fabric_func.sdc
 FABRIC_TILE_VIEWS = $(TILE_ABSTRACT)/rtr_tile.lef $(foreach corner,SS TT FF,$(TILE_ABSTRACT)/rtr_tile_$(corner).lib)
 FABRIC_OPENROAD = $(FABRIC_ENV) openroad -no_init -exit -log
 
+# Hash stamp of a stage's inputs
+# A stage reruns when the content of an input changes, never on a date.
+define fabric_stamp
+$(FABRIC_BUILD)/stamps/$(1).sha256: $(2) fabric-always
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: fabric-always
+fabric-always:
+
 .PHONY: fabric-synth fabric-floorplan fabric-scan fabric-pdn fabric-place fabric-bumps \
   fabric-cts fabric-route fabric-final fabric-abstract fabric-entries fabric-check fabric-early fabric-ci fabric-clean
 
@@ -32,37 +44,46 @@ fabric-final: $(FABRIC_BUILD)/6_final.gds
 fabric-abstract: $(TILE_ABSTRACT_OUT)/rtr_tile.lef $(foreach corner,SS TT FF,$(TILE_ABSTRACT_OUT)/rtr_tile_$(corner).lib)
 
 # Synthesis
-$(FABRIC_BUILD)/1_synth.v: $(FABRIC_RTL) flow/rtr_fabric/synth.tcl flow/common/platform.tcl flow/rtr_fabric/settings.tcl
+$(eval $(call fabric_stamp,1_synth,$(FABRIC_RTL) flow/rtr_fabric/synth.tcl flow/common/platform.tcl flow/rtr_fabric/settings.tcl))
+$(FABRIC_BUILD)/1_synth.v: $(FABRIC_BUILD)/stamps/1_synth.sha256
 	mkdir -p $(FABRIC_BUILD)/logs
 	$(FABRIC_ENV) RTL_FILES="$(FABRIC_RTL)" yosys -q -l $(FABRIC_BUILD)/logs/1_synth.log -c flow/rtr_fabric/synth.tcl
 
 # Floorplan, scan flops and power grid
-$(FABRIC_BUILD)/2_floorplan.odb: $(FABRIC_BUILD)/1_synth.v flow/rtr_fabric/floorplan.tcl $(FABRIC_SETUP) $(FABRIC_SDC) $(FABRIC_TILE_VIEWS)
+$(eval $(call fabric_stamp,2_floorplan,$(FABRIC_BUILD)/1_synth.v flow/rtr_fabric/floorplan.tcl $(FABRIC_SETUP) $(FABRIC_SDC) $(FABRIC_TILE_VIEWS)))
+$(FABRIC_BUILD)/2_floorplan.odb: $(FABRIC_BUILD)/stamps/2_floorplan.sha256
 	$(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/2_floorplan.log flow/rtr_fabric/floorplan.tcl
 
-$(FABRIC_BUILD)/3_scan.odb: $(FABRIC_BUILD)/2_floorplan.odb flow/rtr_fabric/scan.tcl
+$(eval $(call fabric_stamp,3_scan,$(FABRIC_BUILD)/2_floorplan.odb flow/rtr_fabric/scan.tcl $(FABRIC_SETUP)))
+$(FABRIC_BUILD)/3_scan.odb: $(FABRIC_BUILD)/stamps/3_scan.sha256
 	$(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/3_scan.log flow/rtr_fabric/scan.tcl
 
-$(FABRIC_BUILD)/4_pdn.odb: $(FABRIC_BUILD)/3_scan.odb flow/rtr_fabric/pdn.tcl
+$(eval $(call fabric_stamp,4_pdn,$(FABRIC_BUILD)/3_scan.odb flow/rtr_fabric/pdn.tcl $(FABRIC_SETUP)))
+$(FABRIC_BUILD)/4_pdn.odb: $(FABRIC_BUILD)/stamps/4_pdn.sha256
 	$(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/4_pdn.log flow/rtr_fabric/pdn.tcl
 
-$(FABRIC_BUILD)/bumps.toml: $(FABRIC_BUILD)/4_pdn.odb flow/rtr_fabric/bumps.tcl
+$(eval $(call fabric_stamp,bumps,$(FABRIC_BUILD)/4_pdn.odb flow/rtr_fabric/bumps.tcl $(FABRIC_SETUP)))
+$(FABRIC_BUILD)/bumps.toml: $(FABRIC_BUILD)/stamps/bumps.sha256
 	$(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/bumps.log flow/rtr_fabric/bumps.tcl
 
 # Placement
-$(FABRIC_BUILD)/5_place.odb: $(FABRIC_BUILD)/4_pdn.odb flow/rtr_fabric/place.tcl flow/common/parasitics.tcl
+$(eval $(call fabric_stamp,5_place,$(FABRIC_BUILD)/4_pdn.odb flow/rtr_fabric/place.tcl flow/common/parasitics.tcl $(FABRIC_SETUP) $(FABRIC_SDC)))
+$(FABRIC_BUILD)/5_place.odb: $(FABRIC_BUILD)/stamps/5_place.sha256
 	$(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/5_place.log flow/rtr_fabric/place.tcl
 
-$(FABRIC_BUILD)/reports/placement.png: $(FABRIC_BUILD)/5_place.odb flow/rtr_fabric/picture.tcl
+$(eval $(call fabric_stamp,placement_picture,$(FABRIC_BUILD)/5_place.odb flow/rtr_fabric/picture.tcl))
+$(FABRIC_BUILD)/reports/placement.png: $(FABRIC_BUILD)/stamps/placement_picture.sha256
 	QT_QPA_PLATFORM=offscreen $(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/picture.log flow/rtr_fabric/picture.tcl
 
 # Clock tree, routing and final layout
 # The root's branch is padded to the routed tile's mean insertion, read from
 # the tile's final summary.
-$(FABRIC_BUILD)/6_1_cts.odb: $(FABRIC_BUILD)/5_place.odb flow/rtr_fabric/cts.tcl $(TILE_FINAL_SUMMARY) flow/common/parasitics.tcl
+$(eval $(call fabric_stamp,6_1_cts,$(FABRIC_BUILD)/5_place.odb flow/rtr_fabric/cts.tcl $(TILE_FINAL_SUMMARY) flow/common/parasitics.tcl $(FABRIC_SETUP) $(FABRIC_SDC)))
+$(FABRIC_BUILD)/6_1_cts.odb: $(FABRIC_BUILD)/stamps/6_1_cts.sha256
 	TILE_BUILD=$(dir $(TILE_FINAL_SUMMARY)).. $(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/6_1_cts.log flow/rtr_fabric/cts.tcl > /dev/null
 
-$(FABRIC_BUILD)/6_2_route.odb: $(FABRIC_BUILD)/6_1_cts.odb flow/rtr_fabric/route.tcl
+$(eval $(call fabric_stamp,6_2_route,$(FABRIC_BUILD)/6_1_cts.odb flow/rtr_fabric/route.tcl flow/common/parasitics.tcl $(FABRIC_SETUP) $(FABRIC_SDC)))
+$(FABRIC_BUILD)/6_2_route.odb: $(FABRIC_BUILD)/stamps/6_2_route.sha256
 	$(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/6_2_route.log flow/rtr_fabric/route.tcl > /dev/null
 	@cat $(FABRIC_BUILD)/reports/6_2_route_summary.txt
 
@@ -73,19 +94,24 @@ $(FABRIC_BUILD)/6_2_route.odb: $(FABRIC_BUILD)/6_1_cts.odb flow/rtr_fabric/route
 # input to SLVT. It also slows the top's own registers that launch a hold
 # miss at FF, which that repair reads as met. The ECO routes the top again.
 FABRIC_WINDOW := $(FABRIC_BUILD)/window
-$(FABRIC_WINDOW)/edits.tcl: $(FABRIC_BUILD)/6_2_route.odb flow/rtr_fabric/window.sh flow/rtr_fabric/window.tcl \
-  flow/rtr_fabric/window_plan.py flow/rtr_tile/window_extract.tcl $(FABRIC_SDC) constraints/rtr_fabric_shift.sdc
+$(eval $(call fabric_stamp,6_4_plan,$(FABRIC_BUILD)/6_2_route.odb flow/rtr_fabric/window.sh flow/rtr_fabric/window.tcl \
+  flow/rtr_fabric/window_plan.py flow/rtr_tile/window_extract.tcl $(FABRIC_SDC) constraints/rtr_fabric_shift.sdc \
+  $(FABRIC_TILE_VIEWS) flow/common/platform.tcl))
+$(FABRIC_WINDOW)/edits.tcl: $(FABRIC_BUILD)/stamps/6_4_plan.sha256
 	mkdir -p $(FABRIC_BUILD)/logs
-	TILE_ABSTRACT=$(TILE_ABSTRACT) THREADS=$(FABRIC_THREADS) flow/rtr_fabric/window.sh $< $(FABRIC_WINDOW) \
+	TILE_ABSTRACT=$(TILE_ABSTRACT) THREADS=$(FABRIC_THREADS) flow/rtr_fabric/window.sh $(FABRIC_BUILD)/6_2_route.odb $(FABRIC_WINDOW) \
 	  > $(FABRIC_BUILD)/logs/6_4_plan.log 2>&1 || { tail -20 $(FABRIC_BUILD)/logs/6_4_plan.log; exit 1; }
 	@grep "^window_plan:" $(FABRIC_BUILD)/logs/6_4_plan.log
 
-$(FABRIC_BUILD)/6_4_trim.odb: $(FABRIC_WINDOW)/edits.tcl $(FABRIC_BUILD)/6_2_route.odb flow/rtr_fabric/trim.tcl flow/common/routing.tcl
-	TRIM_SOURCE=$(FABRIC_BUILD)/6_2_route.odb TRIM_TARGET=$@ TRIM_EDITS=$< \
+$(eval $(call fabric_stamp,6_4_trim,$(FABRIC_WINDOW)/edits.tcl $(FABRIC_BUILD)/6_2_route.odb flow/rtr_fabric/trim.tcl flow/common/routing.tcl \
+  flow/common/parasitics.tcl $(FABRIC_SETUP) $(FABRIC_SDC)))
+$(FABRIC_BUILD)/6_4_trim.odb: $(FABRIC_BUILD)/stamps/6_4_trim.sha256
+	TRIM_SOURCE=$(FABRIC_BUILD)/6_2_route.odb TRIM_TARGET=$@ TRIM_EDITS=$(FABRIC_WINDOW)/edits.tcl \
 	  $(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/6_4_trim.log flow/rtr_fabric/trim.tcl > /dev/null
 	@cat $(FABRIC_BUILD)/reports/6_4_trim_summary.txt
 
-$(FABRIC_BUILD)/6_final.gds: $(FABRIC_BUILD)/6_4_trim.odb flow/rtr_fabric/finish.tcl flow/common/stream.tcl $(TILE_FINAL_GDS)
+$(eval $(call fabric_stamp,6_final,$(FABRIC_BUILD)/6_4_trim.odb flow/rtr_fabric/finish.tcl flow/common/stream.tcl $(TILE_FINAL_GDS) $(FABRIC_SETUP)))
+$(FABRIC_BUILD)/6_final.gds: $(FABRIC_BUILD)/stamps/6_final.sha256
 	TILE_GDS=$(TILE_FINAL_GDS) $(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/6_final.log flow/rtr_fabric/finish.tcl > /dev/null
 	@cat $(FABRIC_BUILD)/reports/6_final_summary.txt
 

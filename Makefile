@@ -13,6 +13,7 @@ help:
 	@echo "make test       the continuous-integration checks"
 	@echo "make model      the Murphi protocol models (outside CI)"
 	@echo "make tile-place the tile through placement; see flow/tile.mk"
+	@echo "make handoff    the hand-off views of both levels, read back, in build/handoff"
 	@echo "make signoff    every level from a clean checkout, then sign-off"
 
 # Benches, coverage and mutants
@@ -51,11 +52,12 @@ flow-ci: tile-check
 # judges each level, and the project's own checks run on the final layouts.
 # Every step runs after a failure too, and the target fails if any did.
 SIGNOFF_JOBS ?= 8
-OWN_CHECKS = gatecheck-tile gatecheck-fabric flat-timing clock-skew layout-figures ir-maps
+OWN_CHECKS = gatecheck-tile gatecheck-fabric flat-timing clock-skew layout-figures ir-maps view-difference
 
 signoff:
 	$(MAKE) tile-final tile-views fabric-final
 	status=0; \
+	$(MAKE) -j2 HANDOFF_THREADS=4 handoff || status=1; \
 	$(SIGNOFF) run signoff/rtr_tile.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(SIGNOFF) run signoff/rtr_fabric.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) -k -j3 $(OWN_CHECKS) || status=1; \
@@ -73,6 +75,7 @@ include flow/backend.mk
 include scripts/layout.mk
 include scripts/flat.mk
 include scripts/pictures.mk
+include scripts/handoff.mk
 
 clean:
 	rm -rf build/*

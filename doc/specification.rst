@@ -389,7 +389,7 @@ Power
 -----
 
 The tile's grid has M1 and M2 rails, M5 and M6 straps that are denser over the
-crossbar and merge adders, and M7 straps that are the tile's supply pins. The
+middle half of the core in each axis, and M7 straps that are the tile's supply pins. The
 top has M8 and M9 straps over the whole block, joined to the tiles' M7 and to
 the root's own grid. VDD bumps lie on a 50 um grid centred on the die, and VSS
 bumps on the same grid offset by 25 um in both axes, so each rail has bumps
@@ -402,6 +402,57 @@ is shared as 0.7% inside the tile (from its M7 pins) and 1.7% at the top (from
 the bumps to the tiles' pins), because a block's own drop in this kit is about
 0.2% while a 50 um bump grid over thin M9 reads above 1% at this block's power
 density.
+
+The drops of the two levels add. You can run ``make ir-budget``, which reads
+the worst drop of each rail from the last sign-off reports of both levels,
+adds them and scales the sum to 1.25 times the power. It fails when a report
+is missing or cannot be read, when the top's run drew the tiles at another
+power than the tile's own run, or when a drop is over its limit. The sum of two
+worst drops is an upper bound, because the tile's worst point need not lie in
+the tile where the top reads its worst. The figures below are for T8 (tile,
+12.98 mW) and F5 (top, 108.4 mW with each tile at 12.98 mW), in % of the
+0.7 V supply.
+
+======== ========= ======== =============== ======================
+rail     tile, T8  top, F5  sum at measured sum at 1.25 x power
+======== ========= ======== =============== ======================
+limit    0.7       1.7      2.4             3.0
+VDD      0.336     0.579    0.915           1.144
+VSS      0.287     0.798    1.086           1.357
+======== ========= ======== =============== ======================
+
+The tile's drop follows strap density more than power. Its worst VDD drop,
+2.35 mV at (85.7, 76.4) um, lies in the top two rows of the north edge, where
+the local port's VN1 input slots (``u_local_buffer``) sit with their hold
+buffers, input and output buffers and clock buffers. Every pin that drops at least 90% as
+much lies between x 84.1 and 96.6 um. The next spots, of 2.03 mV, lie on the
+same edge near x 25 um and on the west edge at y 17.6 um. Of the 2,648 VDD
+pins that drop more than half the worst, 1,876 lie in the 5.04 um band above
+the last VDD M6 strap (y 72.18 um). That band draws 2.19 mW per 1000 um2
+against 1.49 for the whole core, and between 1.9 and 3.6 in every 5.4 um
+column from x 17 to 98 um. Its VDD current runs along the rails to an M5 strap
+and then up to 4.8 um along M5 to that M6 strap before it reaches an M7 pin.
+Under the dense M5 span the band's columns read at most 1.2 to 1.7 mV, and
+just outside it 2.0 to 2.35 mV at a similar power density. The worst pin lies
+in the first 5.4 um M5 gap east of the dense span, 5.2 um from the nearest
+VDD M7 pin, which is close to the largest distance of 5.4 um. VSS has an M6
+strap on the edge itself (y 77.19 um), so the same band reads a mean of
+0.55 mV on VSS against 1.17 mV on VDD. The worst VSS spots (2.01 mV at
+(111.7, 58.3) um and 1.96 mV on the west edge) are BUFx12f drivers of the
+crossbar's link clocks, about 10 uW each, in the sparse grid of the east and
+west input buffers.
+
+The dense span in the middle (x 28.6 to 82.6 um, y 18.2 to 56.0 um) draws only
+1.04 mW per 1000 um2 and reads at most 1.04 mV on VDD. The crossbar takes 53%
+of its power and the merge unit 14%. In the power-virus run the merge unit
+draws 6.1% of the tile's power from 40% of its cells, and the crossbar's output
+registers sit at their ports, so neither concentrates current in the middle.
+The denser straps therefore belong along the north edge. A VDD M6 strap on the
+core's north edge, as VSS has, and the 2.7 um M5 pitch over the local port's
+extent (x 17 to 98 um) would serve the hot spot, and the east and west input
+buffers, at about 2.0 mW per 1000 um2, come next. T8's grid is kept,
+because the tile is within half of its 0.7%. No IR run was made with a changed
+grid, so the gain of such a change has not been measured.
 
 Size
 ----

@@ -64,7 +64,7 @@ signal                width dir    meaning
 ``local_tx_credit``   1     in     one pulse for each freed VN0 slot of the cluster
 ===================== ===== ====== =============================================
 
-The tile registers ``local_tx_credit`` before it counts it, because the 630 ps
+The tile registers ``local_tx_credit`` before it counts it, because the 650 ps
 budget leaves no time to use it in the cycle of arrival. A credit that pulses in
 cycle *n* can therefore release a flit onto ``local_tx`` in cycle *n* + 2 at the
 earliest, and the cluster needs four VN0 slots to receive one flit per cycle.

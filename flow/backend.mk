@@ -89,12 +89,14 @@ $(TILE_BUILD)/6_4_window.odb: $(TILE_BUILD)/stamps/6_4_window.sha256
 
 # Threshold swaps on the rerouted tile
 # The ECO's full reroute moves the window by a few ps, so a second plan on
-# the routed layout swaps cells only, which keeps every wire.
+# the routed layout swaps cells only, which keeps every wire. Its reports are
+# then exact but for the swaps' own estimates, which each round measures
+# again, so it works to a 1 ps margin.
 TILE_SWAP := $(TILE_BUILD)/swap
 $(eval $(call tile_stamp,6_5_plan,$(TILE_BUILD)/6_4_window.odb $(TILE_WINDOW_SCRIPTS) flow/common/platform.tcl))
 $(TILE_SWAP)/edits_1.tcl $(TILE_SWAP)/edits_2.tcl $(TILE_SWAP)/edits_3.tcl &: $(TILE_BUILD)/stamps/6_5_plan.sha256
 	@mkdir -p $(TILE_BUILD)/logs
-	WINDOW_SWAPS_ONLY=1 THREADS=$(TILE_BACKEND_THREADS) flow/rtr_tile/window.sh $(TILE_BUILD)/6_4_window.odb $(TILE_SWAP) > $(TILE_BUILD)/logs/6_5_plan.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/6_5_plan.log; exit 1; }
+	WINDOW_SWAPS_ONLY=1 WINDOW_MARGIN=1 THREADS=$(TILE_BACKEND_THREADS) flow/rtr_tile/window.sh $(TILE_BUILD)/6_4_window.odb $(TILE_SWAP) > $(TILE_BUILD)/logs/6_5_plan.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/6_5_plan.log; exit 1; }
 	@grep "^window_plan: round\|^window: final" $(TILE_BUILD)/logs/6_5_plan.log
 
 # Apply the plan's swaps, which keep every wire
@@ -102,10 +104,39 @@ $(eval $(call tile_stamp,6_5_swap,$(foreach round,1 2 3,$(TILE_SWAP)/edits_$(rou
 $(TILE_BUILD)/6_5_swap.odb: $(TILE_BUILD)/stamps/6_5_swap.sha256
 	$(call tile_backend_run,$(TILE_BUILD),6_5_swap,flow/rtr_tile/swap.tcl,SWAP_SOURCE=$(TILE_BUILD)/6_4_window.odb SWAP_TARGET=$@ SWAP_EDITS="$$(ls $(TILE_SWAP)/edits_*.tcl)")
 
+# Last hold misses on the swapped tile
+# A miss that no swap mends gets a hold buffer, and the layout is routed
+# again like the window ECO. A swap round on the rerouted layout follows.
+TILE_HOLD := $(TILE_BUILD)/hold
+$(eval $(call tile_stamp,6_6_plan,$(TILE_BUILD)/6_5_swap.odb $(TILE_WINDOW_SCRIPTS) flow/common/platform.tcl))
+$(TILE_HOLD)/edits_1.tcl $(TILE_HOLD)/edits_2.tcl $(TILE_HOLD)/edits_3.tcl &: $(TILE_BUILD)/stamps/6_6_plan.sha256
+	@mkdir -p $(TILE_BUILD)/logs
+	WINDOW_MARGIN=1 THREADS=$(TILE_BACKEND_THREADS) flow/rtr_tile/window.sh $(TILE_BUILD)/6_5_swap.odb $(TILE_HOLD) > $(TILE_BUILD)/logs/6_6_plan.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/6_6_plan.log; exit 1; }
+	@grep "^window_plan: round\|^window: final" $(TILE_BUILD)/logs/6_6_plan.log
+
+TILE_HOLD_ENV = TILE_BUILD=$(TILE_BUILD) TILE_ECO_BUILD=$(TILE_BUILD) ECO_PARASITICS=$(TILE_HOLD) \
+  ECO_EDITS="$$(ls $(TILE_HOLD)/edits_*.tcl)" ECO_ROUNDS=0 ECO_SOURCE=$(TILE_BUILD)/6_5_swap.odb \
+  ECO_TARGET=$(TILE_BUILD)/6_6_hold.odb
+$(eval $(call tile_stamp,6_6_hold,$(foreach round,1 2 3,$(TILE_HOLD)/edits_$(round).tcl) flow/rtr_tile/eco.tcl $(TILE_BACKEND_INPUTS)))
+$(TILE_BUILD)/6_6_hold.odb: $(TILE_BUILD)/stamps/6_6_hold.sha256
+	$(call tile_backend_run,$(TILE_BUILD),6_6_hold,flow/rtr_tile/eco.tcl,$(TILE_HOLD_ENV))
+	@cat $(TILE_BUILD)/reports/6_eco_summary.txt
+
+TILE_SWAP_LAST := $(TILE_BUILD)/swap_last
+$(eval $(call tile_stamp,6_7_plan,$(TILE_BUILD)/6_6_hold.odb $(TILE_WINDOW_SCRIPTS) flow/common/platform.tcl))
+$(TILE_SWAP_LAST)/edits_1.tcl $(TILE_SWAP_LAST)/edits_2.tcl $(TILE_SWAP_LAST)/edits_3.tcl &: $(TILE_BUILD)/stamps/6_7_plan.sha256
+	@mkdir -p $(TILE_BUILD)/logs
+	WINDOW_SWAPS_ONLY=1 WINDOW_MARGIN=1 THREADS=$(TILE_BACKEND_THREADS) flow/rtr_tile/window.sh $(TILE_BUILD)/6_6_hold.odb $(TILE_SWAP_LAST) > $(TILE_BUILD)/logs/6_7_plan.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/6_7_plan.log; exit 1; }
+	@grep "^window_plan: round\|^window: final" $(TILE_BUILD)/logs/6_7_plan.log
+
+$(eval $(call tile_stamp,6_7_swap,$(foreach round,1 2 3,$(TILE_SWAP_LAST)/edits_$(round).tcl) $(TILE_BUILD)/6_6_hold.odb flow/rtr_tile/swap.tcl))
+$(TILE_BUILD)/6_7_swap.odb: $(TILE_BUILD)/stamps/6_7_swap.sha256
+	$(call tile_backend_run,$(TILE_BUILD),6_7_swap,flow/rtr_tile/swap.tcl,SWAP_SOURCE=$(TILE_BUILD)/6_6_hold.odb SWAP_TARGET=$@ SWAP_EDITS="$$(ls $(TILE_SWAP_LAST)/edits_*.tcl)")
+
 # Fill, checks, final database, DEF and GDS, for the tile and for its ECO
-$(eval $(call tile_stamp,6_final,$(TILE_BUILD)/6_5_swap.odb flow/rtr_tile/finish.tcl flow/common/stream.tcl $(TILE_BACKEND_INPUTS)))
+$(eval $(call tile_stamp,6_final,$(TILE_BUILD)/6_7_swap.odb flow/rtr_tile/finish.tcl flow/common/stream.tcl $(TILE_BACKEND_INPUTS)))
 $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/stamps/6_final.sha256
-	$(call tile_backend_run,$(TILE_BUILD),6_final,flow/rtr_tile/finish.tcl,TILE_BUILD=$(TILE_BUILD) TILE_ROUTED_DB=$(TILE_BUILD)/6_5_swap.odb)
+	$(call tile_backend_run,$(TILE_BUILD),6_final,flow/rtr_tile/finish.tcl,TILE_BUILD=$(TILE_BUILD) TILE_ROUTED_DB=$(TILE_BUILD)/6_7_swap.odb)
 	@cat $(TILE_BUILD)/reports/6_final_summary.txt
 
 $(TILE_ECO_BUILD)/6_final.gds: $(TILE_ECO_BUILD)/6_2_route.odb flow/rtr_tile/finish.tcl flow/common/stream.tcl $(TILE_BACKEND_INPUTS)

@@ -30,6 +30,12 @@ BUFFER = "BUFx2_ASAP7_75t_R"
 BUFFER_FAST = 10.0
 BUFFER_SLOW = 34.0
 
+# The SLVT buffer gives less hold for much less setup (11 against 18 ps at a
+# light load), for an endpoint whose own setup cannot pay for the RVT one
+SHORT_BUFFER = "BUFx2_ASAP7_75t_SL"
+SHORT_BUFFER_FAST = 8.0
+SHORT_BUFFER_SLOW = 22.0
+
 DONT_USE = ["*x1p*_ASAP7*", "*xp*_ASAP7*", "SDF*", "ICG*", "DFF*", "DHL*", "DLL*", "TIE*"]
 
 
@@ -131,6 +137,7 @@ def main():
     taken_fast = {}
     taken_slow = {}
     buffers = []
+    short_buffers = []
     unresolved = []
 
     fast_room = {name: entry[2] for name, entry in fast_pins.items()}
@@ -181,6 +188,15 @@ def main():
             taken_slow[driver] = taken_slow.get(driver, 0.0) + BUFFER_SLOW + lost
             continue
 
+        # Buffer the endpoint alone with the SLVT buffer
+        # Its room is the endpoint's own setup, since the buffer drives only it.
+        room = slow_inputs.get(endpoint, late) - taken_slow.get(endpoint, 0.0) - lost
+        if (not args.swaps_only and "/" in endpoint and endpoint not in short_buffers
+                and need - gained <= SHORT_BUFFER_FAST and room - SHORT_BUFFER_SLOW >= args.margin):
+            short_buffers.append(endpoint)
+            taken_slow[endpoint] = taken_slow.get(endpoint, 0.0) + SHORT_BUFFER_SLOW
+            continue
+
         # Swap the launch flop of an output where the output has room
         launch = cells[0][0]
         if (capture is None and slow_pins.get(launch, ("",))[0] == FLOP[0] and launch not in swaps
@@ -220,7 +236,12 @@ def main():
             name = f"window_{args.round}_{number}"
             edits.write(f"insert_buffer -buffer_cell {BUFFER} -load_pins [get_pins {{{load}}}] "
                         f"-buffer_name {name} -net_name {name}\n")
-    print(f"window_plan: {len(swaps)} threshold swaps, {len(buffers)} hold buffers, "
+        for number, load in enumerate(short_buffers):
+            name = f"window_{args.round}_short_{number}"
+            edits.write(f"insert_buffer -buffer_cell {SHORT_BUFFER} -load_pins [get_pins {{{load}}}] "
+                        f"-buffer_name {name} -net_name {name}\n")
+    print(f"window_plan: {len(swaps)} threshold swaps, {len(buffers) + len(short_buffers)} hold buffers"
+          f" ({len(short_buffers)} SLVT), "
           f"{len(unresolved)} misses unresolved, written to {args.out}")
     for line in unresolved:
         print(f"window_plan: unresolved {line}")

@@ -121,6 +121,13 @@ flat-cases: $(FLAT_INPUTS) $(FLAT_CASES)/rtr_tile_dropped.spef
 	echo 'source scripts/flat_load.tcl; flat_summary $(FLAT_BUILD) timing {$(FLAT_SESSIONS) func_TT} $(FLAT_CASES)/summary.csv' \
 	  | tclsh > $(FLAT_CASES)/summary.log 2>&1; test $$? -ne 0
 	grep -q "timing_func_TT.csv is missing" $(FLAT_CASES)/summary.log
+	@echo "flat case view difference with an unparsed line and with other ports, meant to fail"
+	$(PYTHON) scripts/view_difference.py --pair "setup SS" tests/cases/flat/ports_short_line.tsv tests/cases/flat/ports_other.tsv \
+	  --out $(FLAT_CASES)/view_difference.txt > $(FLAT_CASES)/view_difference.log 2>&1; test $$? -ne 0
+	grep -q "unparsed line" $(FLAT_CASES)/view_difference.log
+	$(PYTHON) scripts/view_difference.py --pair "setup SS" tests/cases/flat/ports_other.tsv tests/cases/flat/ports_another.tsv \
+	  --out $(FLAT_CASES)/view_difference.txt > $(FLAT_CASES)/view_difference.log 2>&1; test $$? -ne 0
+	grep -q "name different ports" $(FLAT_CASES)/view_difference.log
 	@echo "flat: every case failed as meant"
 
 # Cluster port slacks through the tile's views against flat timing

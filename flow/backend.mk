@@ -107,6 +107,8 @@ $(TILE_BUILD)/6_5_swap.odb: $(TILE_BUILD)/stamps/6_5_swap.sha256
 # Last hold misses on the swapped tile
 # A miss that no swap mends gets a hold buffer, and the layout is routed
 # again like the window ECO. A swap round on the rerouted layout follows.
+# With no edits planned the swapped layout stands, since a reroute alone
+# moves the window by a few ps.
 TILE_HOLD := $(TILE_BUILD)/hold
 $(eval $(call tile_stamp,6_6_plan,$(TILE_BUILD)/6_5_swap.odb $(TILE_WINDOW_SCRIPTS) flow/common/platform.tcl))
 $(TILE_HOLD)/edits_1.tcl $(TILE_HOLD)/edits_2.tcl $(TILE_HOLD)/edits_3.tcl &: $(TILE_BUILD)/stamps/6_6_plan.sha256
@@ -119,6 +121,14 @@ TILE_HOLD_ENV = TILE_BUILD=$(TILE_BUILD) TILE_ECO_BUILD=$(TILE_BUILD) ECO_PARASI
   ECO_TARGET=$(TILE_BUILD)/6_6_hold.odb
 $(eval $(call tile_stamp,6_6_hold,$(foreach round,1 2 3,$(TILE_HOLD)/edits_$(round).tcl) flow/rtr_tile/eco.tcl $(TILE_BACKEND_INPUTS)))
 $(TILE_BUILD)/6_6_hold.odb: $(TILE_BUILD)/stamps/6_6_hold.sha256
+	@if grep -qvh '^\(#.*\)\?$$' $(TILE_HOLD)/edits_*.tcl; then \
+	  $(MAKE) --no-print-directory tile-hold-eco; \
+	else \
+	  cp $(TILE_BUILD)/6_5_swap.odb $@; echo "6_6_hold: no edits planned, the swapped layout stands"; \
+	fi
+
+.PHONY: tile-hold-eco
+tile-hold-eco:
 	$(call tile_backend_run,$(TILE_BUILD),6_6_hold,flow/rtr_tile/eco.tcl,$(TILE_HOLD_ENV))
 	@cat $(TILE_BUILD)/reports/6_eco_summary.txt
 

@@ -77,6 +77,14 @@ set ::clock_tree_built 1
 read_constraints $model_sdc
 read_spef $views/rtr_tile_$view.spef
 
+# Give the clock pin the slew that the fabric's trunk delivers
+# Without a driver the pin's edge is ideal, which clocks the tile's first
+# buffers early and leaves every check and clock-to-output arc a few ps off
+# flat timing. The slews are F5's at the eight tiles' clk pins, 26 to 32 ps
+# at SS and 18 to 19 ps at FF, with TT between.
+set clock_slew [dict get {SS 29.0 TT 24.0 FF 18.5} $view]
+set_input_transition $clock_slew [get_ports clk]
+
 # Write the timing view
 # The model keeps the tree's own insertion delay and no source latency.
 set_propagated_clock [all_clocks]

@@ -14,6 +14,22 @@ file mkdir $reports
 read_db $::env(TILE_ROUTED_DB)
 set block [ord::get_db_block]
 
+# Rename nets that carry an instance's name
+# insert_buffer numbers a buffer and its new net alike, and Verilog keeps
+# nets and instances in one name space, so the netlist would not read back.
+set instances {}
+foreach inst [$block getInsts] {
+  dict set instances [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+  if {[dict exists $instances [$net getName]]} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "finish: renamed $renamed nets that carried an instance's name"
+
 # Read the constraints against the built tree
 set ::clock_tree_built 1
 read_constraints constraints/rtr_tile_flow.sdc

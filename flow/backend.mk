@@ -132,21 +132,36 @@ tile-hold-eco:
 	$(call tile_backend_run,$(TILE_BUILD),6_6_hold,flow/rtr_tile/eco.tcl,$(TILE_HOLD_ENV))
 	@cat $(TILE_BUILD)/reports/6_eco_summary.txt
 
-TILE_SWAP_LAST := $(TILE_BUILD)/swap_last
-$(eval $(call tile_stamp,6_7_plan,$(TILE_BUILD)/6_6_hold.odb $(TILE_WINDOW_SCRIPTS) flow/common/platform.tcl))
-$(TILE_SWAP_LAST)/edits_1.tcl $(TILE_SWAP_LAST)/edits_2.tcl $(TILE_SWAP_LAST)/edits_3.tcl &: $(TILE_BUILD)/stamps/6_7_plan.sha256
+# Slew repair and the last swap round
+# Pins over their slew limit get a faster driver, found at TT for clock
+# pins and at SS for the rest, and a swap round on the repaired layout mends
+# the timing that the swaps move. Both keep every wire.
+TILE_ELECTRICAL := $(TILE_BUILD)/electrical
+$(eval $(call tile_stamp,6_7_plan,$(TILE_BUILD)/6_6_hold.odb flow/rtr_tile/electrical.sh flow/rtr_tile/electrical.tcl flow/rtr_tile/window_extract.tcl constraints/rtr_tile_func.sdc flow/common/platform.tcl))
+$(TILE_ELECTRICAL)/edits_TT.tcl $(TILE_ELECTRICAL)/edits_SS.tcl &: $(TILE_BUILD)/stamps/6_7_plan.sha256
 	@mkdir -p $(TILE_BUILD)/logs
-	WINDOW_SWAPS_ONLY=1 WINDOW_MARGIN=1 THREADS=$(TILE_BACKEND_THREADS) flow/rtr_tile/window.sh $(TILE_BUILD)/6_6_hold.odb $(TILE_SWAP_LAST) > $(TILE_BUILD)/logs/6_7_plan.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/6_7_plan.log; exit 1; }
-	@grep "^window_plan: round\|^window: final" $(TILE_BUILD)/logs/6_7_plan.log
+	THREADS=$(TILE_BACKEND_THREADS) flow/rtr_tile/electrical.sh $(TILE_BUILD)/6_6_hold.odb $(TILE_ELECTRICAL) > $(TILE_BUILD)/logs/6_7_plan.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/6_7_plan.log; exit 1; }
+	@grep "^electrical:" $(TILE_BUILD)/logs/6_7_plan.log
 
-$(eval $(call tile_stamp,6_7_swap,$(foreach round,1 2 3,$(TILE_SWAP_LAST)/edits_$(round).tcl) $(TILE_BUILD)/6_6_hold.odb flow/rtr_tile/swap.tcl))
+$(eval $(call tile_stamp,6_7_swap,$(TILE_ELECTRICAL)/edits_TT.tcl $(TILE_ELECTRICAL)/edits_SS.tcl $(TILE_BUILD)/6_6_hold.odb flow/rtr_tile/swap.tcl))
 $(TILE_BUILD)/6_7_swap.odb: $(TILE_BUILD)/stamps/6_7_swap.sha256
-	$(call tile_backend_run,$(TILE_BUILD),6_7_swap,flow/rtr_tile/swap.tcl,SWAP_SOURCE=$(TILE_BUILD)/6_6_hold.odb SWAP_TARGET=$@ SWAP_EDITS="$$(ls $(TILE_SWAP_LAST)/edits_*.tcl)")
+	$(call tile_backend_run,$(TILE_BUILD),6_7_swap,flow/rtr_tile/swap.tcl,SWAP_SOURCE=$(TILE_BUILD)/6_6_hold.odb SWAP_TARGET=$@ SWAP_EDITS="$(TILE_ELECTRICAL)/edits_TT.tcl $(TILE_ELECTRICAL)/edits_SS.tcl")
+
+TILE_SWAP_LAST := $(TILE_BUILD)/swap_last
+$(eval $(call tile_stamp,6_8_plan,$(TILE_BUILD)/6_7_swap.odb $(TILE_WINDOW_SCRIPTS) flow/common/platform.tcl))
+$(TILE_SWAP_LAST)/edits_1.tcl $(TILE_SWAP_LAST)/edits_2.tcl $(TILE_SWAP_LAST)/edits_3.tcl &: $(TILE_BUILD)/stamps/6_8_plan.sha256
+	@mkdir -p $(TILE_BUILD)/logs
+	WINDOW_SWAPS_ONLY=1 WINDOW_MARGIN=1 THREADS=$(TILE_BACKEND_THREADS) flow/rtr_tile/window.sh $(TILE_BUILD)/6_7_swap.odb $(TILE_SWAP_LAST) > $(TILE_BUILD)/logs/6_8_plan.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/6_8_plan.log; exit 1; }
+	@grep "^window_plan: round\|^window: final" $(TILE_BUILD)/logs/6_8_plan.log
+
+$(eval $(call tile_stamp,6_8_swap,$(foreach round,1 2 3,$(TILE_SWAP_LAST)/edits_$(round).tcl) $(TILE_BUILD)/6_7_swap.odb flow/rtr_tile/swap.tcl))
+$(TILE_BUILD)/6_8_swap.odb: $(TILE_BUILD)/stamps/6_8_swap.sha256
+	$(call tile_backend_run,$(TILE_BUILD),6_8_swap,flow/rtr_tile/swap.tcl,SWAP_SOURCE=$(TILE_BUILD)/6_7_swap.odb SWAP_TARGET=$@ SWAP_EDITS="$$(ls $(TILE_SWAP_LAST)/edits_*.tcl)")
 
 # Fill, checks, final database, DEF and GDS, for the tile and for its ECO
-$(eval $(call tile_stamp,6_final,$(TILE_BUILD)/6_7_swap.odb flow/rtr_tile/finish.tcl flow/common/stream.tcl $(TILE_BACKEND_INPUTS)))
+$(eval $(call tile_stamp,6_final,$(TILE_BUILD)/6_8_swap.odb flow/rtr_tile/finish.tcl flow/common/stream.tcl $(TILE_BACKEND_INPUTS)))
 $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/stamps/6_final.sha256
-	$(call tile_backend_run,$(TILE_BUILD),6_final,flow/rtr_tile/finish.tcl,TILE_BUILD=$(TILE_BUILD) TILE_ROUTED_DB=$(TILE_BUILD)/6_7_swap.odb)
+	$(call tile_backend_run,$(TILE_BUILD),6_final,flow/rtr_tile/finish.tcl,TILE_BUILD=$(TILE_BUILD) TILE_ROUTED_DB=$(TILE_BUILD)/6_8_swap.odb)
 	@cat $(TILE_BUILD)/reports/6_final_summary.txt
 
 $(TILE_ECO_BUILD)/6_final.gds: $(TILE_ECO_BUILD)/6_2_route.odb flow/rtr_tile/finish.tcl flow/common/stream.tcl $(TILE_BACKEND_INPUTS)

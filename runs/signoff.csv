@@ -16,15 +16,15 @@ rtr_fabric,synth_cells,12182
 rtr_fabric,timed_endpoints,21168
 rtr_fabric,wire_length_um,133079
 rtr_tile,bench_port_flits_per_cycle,1
-rtr_tile,cell_area_um2,4730.77
-rtr_tile,core_area_um2,8695.95
-rtr_tile,die_area_um2,9111.77
+rtr_tile,cell_area_um2,4385.01
+rtr_tile,core_area_um2,8624.14
+rtr_tile,die_area_um2,9038.21
 rtr_tile,excepted_endpoints,0
 rtr_tile,exceptions,2
-rtr_tile,hold_slack_ns,0.000885
+rtr_tile,hold_slack_ns,0.001081
 rtr_tile,period_ns,0.889
-rtr_tile,power_mw,12.9835
-rtr_tile,setup_slack_ns,0.000702
+rtr_tile,power_mw,10.7927
+rtr_tile,setup_slack_ns,0.001473
 rtr_tile,synth_cells,24749
-rtr_tile,timed_endpoints,20464
-rtr_tile,wire_length_um,223549
+rtr_tile,timed_endpoints,20964
+rtr_tile,wire_length_um,220694

@@ -18,8 +18,8 @@ T5    tile    4         route   -30.4    -0.521    -20.2     0        0     4,70
 T6    tile    4         final   -12.2    -0.318    -6.5      0        0     4,725.8      Routing and closure of the tile
 T7    tile    4         final   +0.2     0         -1.8      0        0     4,730.8      Routing and closure of the tile
 T8    tile    4         final   +0.7     0         +0.9      0        0     4,730.8      Routing and closure of the tile
-T9    tile    4         swap    +1.0     0         -1.6      0        0     4,378.6      Routing and closure of the tile
-T10   tile    4         final   +1.2     0         +0.7      0        0     4,385.0      Routing and closure of the tile
+T9    tile    4         swap    +1.0     0         -1.6      0        0     4,382.3      Routing and closure of the tile
+T10   tile    4         final   +1.2     0         +1.3      0        0     4,385.0      Routing and closure of the tile
 T11   tile    4         final   +1.5     0         +1.1      0        0     4,385.0      Routing and closure of the tile
 F1    fabric  6         place   -606     n/a       n/a      n/a      n/a   n/a          First synthesis of the fabric top
 F2    fabric  4         place   +43.8    0         +0.1      n/a      n/a   2,204        First synthesis of the fabric top
@@ -42,4 +42,6 @@ GDS of T5 to T8 and F3 to F5. T6 to T8 and F3 to F5 are rebuilt by ``make
 tile-final tile-views`` and ``make fabric-final`` from the commit that adds
 them, and the record of each gives the flow's own figures beside these. The
 whole sign-off runs of T6 and F3, of T7 and F4, and of T8 and F5 have
-records of their own.
+records of their own. T9's slacks are its swap round's single-corner
+estimates, since it was not signed off; T10's sign-off met every slack and
+failed on slew.

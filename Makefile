@@ -52,7 +52,7 @@ flow-ci: tile-check
 # judges each level, and the project's own checks run on the final layouts.
 # Every step runs after a failure too, and the target fails if any did.
 SIGNOFF_JOBS ?= 8
-OWN_CHECKS = gatecheck-tile gatecheck-fabric flat-timing clock-skew layout-figures ir-maps ir-budget view-difference
+OWN_CHECKS = gatecheck-tile gatecheck-fabric flat-timing clock-skew layout-figures ir-maps ir-budget view-difference mutant-proofs
 
 signoff:
 	$(MAKE) tile-final tile-views fabric-final
@@ -77,6 +77,7 @@ include scripts/flat.mk
 include scripts/pictures.mk
 include scripts/handoff.mk
 include scripts/ir_budget.mk
+include tests/formal/formal.mk
 
 clean:
 	rm -rf build/*

@@ -173,3 +173,69 @@ view (``cluster0_rx_valid``: +0.7 ps at the top, -11.8 ps flat), so a plan
 made from the views leaves them short. Their hold at FF in flat timing is
 3 ps for clusters 0 and 4 and 7 ps for the rest, so no buffer on the top's
 side of these inputs can give the setup back.
+
+F6 and F7, the top on the T9 to T11 tiles
+-----------------------------------------
+
+F6 was the top rebuilt on T9's views, the first with derated check arcs, and
+was stopped in its cluster input ECO once T10 and T11 replaced T9. Its plan
+read cluster setup at SS -8.6 ps before and about -0.2 ps after its edits.
+F7 is the top rebuilt on T11 (``make fabric-final``, 48 minutes with the
+tile sign-off beside it), with the flow changes of this round: hash stamps
+for every stage, the root swap found by query in the plan's sessions, and
+the routing settings shared with the route stage. The fabric's die is
+523.0 by 173.9 um (90,947 um2, under the 96,300 um2 ceiling), with channels
+of 9.72 to 9.88 um. The plan removed 10 hold buffers, moved 496 strip
+buffers to SLVT and 164 root registers that launch a hold miss at FF to
+RVT, and the trim ECO routed the top again with 0 markers.
+
+Sign-off of F7 failed (``signoff run signoff/rtr_fabric.toml --record``)::
+
+   fail setup/func/SS: -0.017883 ns, u_tile_r1c0/west_rx_credit[0] to u_root.u_descriptor_skid.u_out_gate.u_icg/ENA; 1 of 9323 endpoints miss
+   fail output_setup/func/SS: -0.000689 ns, u_tile_r1c1/local_tx_data[23] to cluster5_tx_data[23]; 4 of 1261 endpoints miss
+   fail hold/func/TT: -0.014438 ns, cluster4_rx_valid to u_tile_r1c0/local_rx_valid; 90 of 9323 endpoints miss
+   fail hold/func/FF: -0.031444 ns, cluster5_rx_data[61] to u_tile_r1c1/local_rx_data[61]; 838 of 9323 endpoints miss
+   fail slew/func/SS: 33 pins over; worst u_root.slot_data[126]_reg/SE 0.3854 ns (at most 0.32)
+
+Flat timing of F7 on T11 fails setup at SS on the cluster ports (-32.9 ps,
+2,456 end points) and on two root paths (-27.1 ps), and passes every hold
+(cluster +2.6 ps, root +0.7 ps at FF) and the tile copies (+3.6 ps setup,
++2.2 ps hold). The clock skew report gives the cause: the root's registers
+sit 28.5 ps before the tiles' at SS and 33.4 ps before at FF (F5: 0.6 and
+11.1 ps). The cluster ports' budgets count from the root's mean arrival in
+the top's sign-off, so every cluster input read about 31 ps short of hold at
+FF there; the route stage's repair and the plan kept the strips' hold
+buffers for it, and in flat timing, where the budgets count from all
+registers, those buffers cost the inputs' setup.
+
+The root's pad was aimed with the allowance that F3 to F5 measured (routing
+put the root about 25 ps later against the tiles than the tree stage's
+estimate). On F7 the estimate put the root 25.3 ps before the tiles and the
+routed root came 28.5 ps before them in flat timing, so the shift was about
+-3 ps, not +25. The tree stage counts each tile's registers at its clk pin
+plus the tile's own mean insertion, 185.4 ps at SS for T11 with the flow
+SDC's driving cell on ``clk``, and in the fabric the tile's registers come
+about 18 ps sooner after the pin. A smaller allowance (22 ps in place of 43,
+F8) put the root 4.6 ps before the tiles at the tree stage; F8 was started
+from F7's placement to see the routed balance and was not finished in this
+round.
+
+The root's scan enable pins break the 320 ps slew limit after the trim ECO's
+second routing (385 ps at SS): the route stage repairs slew on its global
+route, and the trim stage, which routes the top again, does not.
+
+========================================== ================== ==================
+figure                                     F5 (on T8)         F7 (on T11)
+========================================== ================== ==================
+sign-off verdict                           PASS, 30           FAIL, slack and electrical
+setup WNS at SS, sign-off (ps)             +0.7               -17.9
+hold WNS at FF, sign-off (ps)              +1.5               -31.4 (838)
+flat cluster setup at SS (ps)              -11.8 (72)         -32.9 (2,456)
+flat root setup at SS (ps)                 +9.4               -27.1 (2)
+flat holds at FF, worst group (ps)         +1.5               +0.7
+root minus tiles, flat, SS / FF (ps)       -0.6 / -11.1       -28.5 / -33.4
+global skew, flat, SS / FF (ps)            72.3 / 49.5        81.0 / 64.4
+die (um2)                                  91,595             90,947
+own cells (with taps, without fill)        20,301             21,912
+router markers                             0                  0
+========================================== ================== ==================

@@ -293,8 +293,10 @@ def check_channels(block, slots, limit):
     report("strip_east_um", f"{microns(block, die.xMax() - max(inst.getBBox().xMax() for inst in slots.values())):.3f}")
 
 
-def buffered_tile(net, depth=6):
+def buffered_tile(net, depth=12):
     """Return the tile instance that a net reaches through buffers, or None."""
+    # The top's hold repair strings up to six hold buffers on a scan input
+    # (F7), so the search follows twelve stages.
     previous = -1
     for _ in range(depth):
         for iterm in net.getITerms():

@@ -20,6 +20,9 @@ if {$kind eq "flat"} {
       exit 1
     }
     set $name [subst $value]
+    if {$name ne "libs"} {
+      set $name [lindex [set $name] 0]
+    }
   }
   if {[info exists ::env(VIEW_TILE_LIB)] && $::env(VIEW_TILE_LIB) ne ""} {
     set libs [lmap lib $libs {expr {[string match */rtr_tile_*.lib $lib] ? $::env(VIEW_TILE_LIB) : $lib}}]

@@ -73,17 +73,18 @@ Serious findings
    * - DR5
      - A 600 ps tile budget on the local port against 578 ps at the top left
        22 ps, less than one BUFx2 at SS, before any clock offset.
-     - The tile's local budget is 630 ps each way (578 + 37 + 15), and the
-       slot write path is designed into the 232 ps that remain.
-     - Tile timing at 630 ps (placement runs in the run records); flat timing
-       on every ``clusterN_*`` path at SS.
-     - Open. The tile meets setup at SS by 0.7 ps (T8) and the top's
-       sign-off meets the cluster paths by 0.7 ps (F5), once the top's spare
-       hold buffers on the cluster inputs are removed. Flat timing still
-       misses 72 cluster end points by up to 11.8 ps at SS (F5), the
-       ``local_rx_valid`` and ``local_rx_vn`` paths of every tile, which it
-       reads 12 to 17 ps worse than the top's sign-off through the tile's
-       Liberty view.
+     - The tile's local budget was 630 ps each way (578 + 37 + 15). Flat
+       timing of F5 on T8 showed that it left out the trunk's OCV, and it is
+       now 650 ps (578 + 67 + 5, specification, section Local port).
+     - Tile timing at 650 ps; flat timing on every ``clusterN_*`` path at SS.
+     - Open. The tile meets its 650 ps budget with +1.5 ps of setup at SS and
+       +1.1 ps of hold at FF (T11, sign-off). Flat timing of F7 on T11 misses
+       cluster setup by up to 32.9 ps at SS: the top's root came about 30 ps
+       before the tiles, so the top's sign-off, whose cluster budgets count
+       from the root, kept hold buffers on the cluster strips that flat timing
+       does not need. The tile's Liberty views now carry derated input checks
+       (``runs/views_and_flat.rst``), which removed the 12 to 17 ps by which
+       the top read these inputs better than flat timing on F5.
    * - DR6
      - A clock trunk tapped along the west edge gives about 210 ps between
        column 0 and column 3 at SS, and the root's registers at the entry sit

@@ -409,19 +409,19 @@ adds them and scales the sum to 1.25 times the power. It fails when a report
 is missing or cannot be read, when the top's run drew the tiles at another
 power than the tile's own run, or when a drop is over its limit. The sum of two
 worst drops is an upper bound, because the tile's worst point need not lie in
-the tile where the top reads its worst. The figures below are for T8 (tile,
-12.98 mW) and F5 (top, 108.4 mW with each tile at 12.98 mW), in % of the
-0.7 V supply.
+the tile where the top reads its worst. The figures below are for T11 (tile,
+10.79 mW) and F7 (top, 90.9 mW with each tile at 10.79 mW), in % of the
+0.7 V supply. T8 and F5 gave 0.915% and 1.086% at the measured power.
 
 ======== ========= ======== =============== ======================
-rail     tile, T8  top, F5  sum at measured sum at 1.25 x power
+rail     tile, T11 top, F7  sum at measured sum at 1.25 x power
 ======== ========= ======== =============== ======================
 limit    0.7       1.7      2.4             3.0
-VDD      0.336     0.579    0.915           1.144
-VSS      0.287     0.798    1.086           1.357
+VDD      0.419     0.485    0.905           1.131
+VSS      0.434     0.668    1.102           1.378
 ======== ========= ======== =============== ======================
 
-The tile's drop follows strap density more than power. Its worst VDD drop,
+The tile's drop follows strap density more than power. On T8 its worst VDD drop,
 2.35 mV at (85.7, 76.4) um, lies in the top two rows of the north edge, where
 the local port's VN1 input slots (``u_local_buffer``) sit with their hold
 buffers, input and output buffers and clock buffers. Every pin that drops at least 90% as
@@ -441,6 +441,12 @@ strap on the edge itself (y 77.19 um), so the same band reads a mean of
 (111.7, 58.3) um and 1.96 mV on the west edge) are BUFx12f drivers of the
 crossbar's link clocks, about 10 uW each, in the sparse grid of the east and
 west input buffers.
+
+On T11 the worst drops moved to the east edge: 2.93 mV (0.419%) on VDD at
+(114.5, 64.0) um and 3.04 mV on VSS at (114.5, 63.7) um. T11 has 59 clock
+buffers where T8 had 808, and its window stages put SLVT cells along the
+local port, so the two layouts draw current differently. The east-edge spot
+has not been read cell by cell.
 
 The dense span in the middle (x 28.6 to 82.6 um, y 18.2 to 56.0 um) draws only
 1.04 mW per 1000 um2 and reads at most 1.04 mV on VDD. The crossbar takes 53%

@@ -40,7 +40,7 @@ fabric-place: $(FABRIC_BUILD)/5_place.odb $(FABRIC_BUILD)/reports/placement.png
 fabric-bumps: $(FABRIC_BUILD)/bumps.toml
 fabric-cts: $(FABRIC_BUILD)/6_1_cts.odb
 fabric-route: $(FABRIC_BUILD)/6_2_route.odb
-fabric-final: $(FABRIC_BUILD)/6_final.gds
+fabric-final: $(FABRIC_BUILD)/6_final.gds $(FABRIC_BUILD)/bumps.toml
 fabric-abstract: $(TILE_ABSTRACT_OUT)/rtr_tile.lef $(foreach corner,SS TT FF,$(TILE_ABSTRACT_OUT)/rtr_tile_$(corner).lib)
 
 # Synthesis

@@ -26,6 +26,8 @@ F2    fabric  4         place   +43.8    0         +0.1      n/a      n/a   2,20
 F3    fabric  4         final   -34.8    n/a       +2.6      0        0     2,454.8      Clock tree and routing of the fabric
 F4    fabric  4         final   -23.1    -3.634    +0.1      0        0     2,538.6      Clock tree and routing of the fabric
 F5    fabric  4         final   +0.7     0         +1.5      0        0     2,463.2      Clock tree and routing of the fabric
+F6    fabric  4         plan    n/a      n/a       n/a       0        n/a   n/a          Clock tree and routing of the fabric
+F7    fabric  4         final   -17.9    -0.018    -31.4     0        0     2,583.6      Clock tree and routing of the fabric
 ===== ======= ========= ======= ======== ========= ========= ======== ===== ============ ===========================
 
 T1 and F1 ran on RTL that has since changed and can't be rebuilt from this
@@ -44,4 +46,6 @@ them, and the record of each gives the flow's own figures beside these. The
 whole sign-off runs of T6 and F3, of T7 and F4, and of T8 and F5 have
 records of their own. T9's slacks are its swap round's single-corner
 estimates, since it was not signed off; T10's sign-off met every slack and
-failed on slew.
+failed on slew. F6 was stopped in its cluster input ECO
+when T10 replaced T9, whose views it was built on. F7's sign-off failed on
+slack and slew, and its record gives the cause.

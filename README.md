@@ -10,39 +10,42 @@ way back, so the global buffer gets one result per descriptor. One router tile,
 `rtr_tile`, is hardened and placed eight times as a two-by-four mesh, and the
 top, `rtr_fabric`, holds the root unit at the west end.
 
-The design is **not signed off** as a whole. Both levels run from RTL to
-GDS, and the last whole `signoff` run of each ends `SIGNOFF PASS`: the tile
-passes 27 checks (T8) and the top 30, its `levels` check on the tile's own
-pass (F5). The project's flat timing across both levels still misses setup
-on 72 cluster end points by up to 11.8 ps, and the tile's utilization is
-54.8% against 52%. Each miss is a row of `signoff/pending` with its figure
-and cause, and [Status](#status) lists them. The RTL is frozen at commit
-`cdffb8b` (`runs/rtl_freeze.rst`).
+The design is **not signed off** as a whole. The tile passes its whole
+`signoff` run (`SIGNOFF PASS`, 27 checks, T11) at 51.2% utilization with the
+650 ps local budget. The top built on it (F7) fails its sign-off on slack
+and slew, and flat timing across both levels fails cluster and root setup:
+the root's clock came about 30 ps before the tiles' once the tile's tree was
+shortened. Each miss is a row of `signoff/pending` with its figure and cause,
+and [Status](#status) lists them. The RTL is frozen at commit `cdffb8b`
+(`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
-Figures name the run that made them (the run table is `runs/index.rst`; T8
-is the routed tile and F5 the routed top built on it). Slacks are sign-off's,
-one corner a session with its own extracted parasitics.
+Figures name the run that made them (the run table is `runs/index.rst`; T11
+is the routed tile and F7 the routed top built on it; T8 and F5 were the last
+pair that both passed sign-off). Slacks are sign-off's, one corner a session
+with its own extracted parasitics. The figures of T11 and F7 come from the
+build of commit `6f1cc4c` (flow) with the records and checks committed after
+it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, SS with OCV | 889 ps | tile +0.7 ps; top +0.7 ps | T8, F5 |
-| hold, SS and FF | 8 ps uncertainty | tile +0.9 ps at FF; top +1.5 ps at FF | T8, F5 |
-| flat timing, both levels | no negative slack | mesh links +134.0 ps setup, +43.4 ps hold at FF; cluster -11.8 ps setup (72 end points), +2.6 ps hold at FF; root +9.4 ps setup, +1.5 ps hold at FF | F5 |
-| skew across the hierarchy | 100 ps, neighbours 40 ps | 72.3 ps at SS, 49.5 ps at FF; neighbours within 11.6 ps; root 0.6 ps before the tiles at SS | F5 |
-| tile throughput | 1.0 flit per cycle per port | `port_flits_per_cycle` 1.000 | T8 run |
-| root throughput | 1.0 beat per cycle | `axis_beats_per_cycle` 1.00 | F5 run |
-| coverage | 90% of lines and branches | tile 100% and 100%, fabric 99.4% and 98.5% | T8, F5 runs |
-| tile size | about 27,000 cells | 24,749 synthesized, 32,265 routed (`MERGE_ENTRIES` = 4) | T8 |
-| top size | about 14,000 own cells | 20,301 routed with taps, with the clock trunk, pads and repair | F5 |
-| tile utilization | 52% of the finished layout | 54.8% | T8 |
-| tile outline | about 3:2 | core 114.2 x 76.1 um (1.50) | T8 |
-| top channels | at most 10 um | 9.87 um, die 525.2 x 174.4 um | F5 |
-| SLVT share | at most 28% | tile 10.0%, top 7.7% | T8, F5 |
-| power, workload run at TT | | tile 12.98 mW, fabric 108.4 mW | T8, F5 |
-| static IR drop per rail | 0.7% tile, 1.7% top | tile 0.34% VDD, 0.29% VSS; top 0.58% VDD, 0.80% VSS | T8, F5 |
-| DRC and LVS | none | deck and LVS pass at both levels | T8, F5 |
+| clock, SS with OCV | 889 ps | tile +1.5 ps; top -17.9 ps (1 end point) | T11, F7 |
+| hold, SS and FF | 8 ps uncertainty | tile +1.1 ps at FF; top -31.4 ps at FF (838 cluster inputs) | T11, F7 |
+| flat timing, both levels | no negative slack | cluster -32.9 ps setup (2,456 end points), +2.6 ps hold at FF; root -27.1 ps setup (2), +0.7 ps hold at FF; mesh links +127.6 ps setup, +36.1 ps hold at FF; tile copies +3.6 ps setup, +2.2 ps hold | F7 |
+| skew across the hierarchy | 100 ps, neighbours 40 ps | 81.0 ps at SS, 64.4 ps at FF; neighbours within 12.1 ps; root 28.5 ps before the tiles at SS, 33.4 ps at FF | F7 |
+| tile throughput | 1.0 flit per cycle per port | `port_flits_per_cycle` 1.000 | T11 run |
+| root throughput | 1.0 beat per cycle | `axis_beats_per_cycle` 1.00 | F7 run |
+| coverage | 90% of lines and branches | tile 100% and 100%, fabric 99.4% and 98.5% | T11, F5 runs |
+| tile size | about 27,000 cells | 24,749 synthesized, 28,839 routed (`MERGE_ENTRIES` = 4) | T11 |
+| top size | about 14,000 own cells | 21,912 routed with taps, with the clock trunk, pads and repair | F7 |
+| tile utilization | 52% of the finished layout, within 1 point | 51.2% | T11 |
+| tile outline | about 3:2; die at most 9,650 um2 | core 113.7 x 75.9 um (1.50); die 9,038 um2 | T11 |
+| top channels | at most 10 um; die at most 96,300 um2 | 9.88 um; die 523.0 x 173.9 um, 90,947 um2 | F7 |
+| SLVT share | at most 28% | tile 10.4%, top 7.6% | T11, F7 |
+| power, workload run at TT | | tile 10.79 mW | T11 |
+| static IR drop per rail | 0.7% tile, 1.7% top | tile passes (`ir` check) | T11 |
+| DRC and LVS | none | tile deck and LVS pass | T11 |
 
 IR drop maps of both rails are in `doc/images/ir_*.png`, drawn by
 `scripts/ir_map.py` from the `ir` check's voltage files.
@@ -51,25 +54,30 @@ IR drop maps of both rails are in `doc/images/ir_*.png`, drawn by
 
 ## Status
 
-Closed at this commit: the specification and interface (`doc/`), two Murphi
-protocol models, a Python reference model with its unit tests, the RTL of both
-levels, a testbench for each level written from the specification, the
-constraints of both modes at both levels, and each level's flow from RTL to
-GDS with its hand-off views. Scan shift through all 34 chains and the
-four-state reset simulation pass on the final netlists of both levels.
+Closed at this commit: the specification and interface (`doc/`), the
+integration notes (`doc/integration.rst`), two Murphi protocol models, a
+Python reference model with its unit tests, the RTL of both levels, a
+testbench for each level written from the specification, the constraints of
+both modes at both levels, each level's flow from RTL to GDS, and `make
+handoff`, which writes and reads back the views of both levels. The tile's
+timing views carry derated input checks, the earliest clock-to-output in the
+FF view and the trunk's clock slew, so that they agree with flat timing
+(`runs/views_and_flat.rst`). The four mutants that survive the benches are
+proven equal to the design at their level's ports (`runs/mutant_proofs.rst`).
+Scan shift through the tile's chains and the four-state reset simulation pass
+on T11.
 
 Open, each a row of `signoff/pending`:
 
-- Flat timing reads 72 cluster end points short of setup at SS, by up to
-  11.8 ps (F5). They are the `local_rx_valid` and `local_rx_vn` paths of
-  every tile and eight data bits of row 0's east tiles. Flat timing reads
-  these inputs 12 to 17 ps worse than the top's sign-off does through the
-  tile's Liberty view, so the top passes them and flat timing does not.
-- The tile's utilization is 54.8% against 52%.
+- The top's sign-off (F7) misses hold at FF on 838 cluster inputs by up to
+  31.4 ps, setup at SS on one root clock gate enable by 17.9 ps, and the
+  slew limit on 33 root scan enable pins. The root's registers came 28.5 ps
+  before the tiles' at SS and 33.4 ps at FF: the root pad's allowance,
+  measured on F3 to F5, overshot for T11's shorter tree.
+- Flat timing of F7 on T11 misses cluster setup by 32.9 ps and root setup by
+  27.1 ps at SS, for the same cause; every hold is met.
 
-Two mutants of the fabric and two of the tile survive their benches.
-`runs/signoff_third.rst` gives the reasoning by which each of the four is
-invisible at its level's ports. It was not proven by a tool.
+The release run of `make signoff` from an empty `build/` has not been made.
 
 ## Tools
 
@@ -94,20 +102,25 @@ and on the top's netlist. `.ci/run` runs it from a clean checkout.
 Other targets: `make model` (the Murphi models, outside CI), `make tile-place`
 and `make fabric-place` (each level through placement), `make tile-final
 tile-views` and `make fabric-final` (each level to GDS, with the tile's LEF,
-Liberty per corner, netlist, SPEF and SDC in `build/rtr_tile/views`), and
-`make pictures`.
+Liberty per corner, netlist, SPEF and SDC in `build/rtr_tile/views`), `make
+handoff` (the views of both levels and their scan chain lists in
+`build/handoff`, each read back by the tool that uses it), `make
+mutant-proofs` (the formal proofs of the four surviving mutants, about 25
+minutes) and `make pictures`.
 
-`make signoff` builds both levels to GDS, runs `signoff run --record` on
-each, then the project's own checks: scan shift and four-state reset on the
-final netlists (`gatecheck-*`), flat timing and skew across the hierarchy
-(`flat-timing`, `clock-skew`), layout figures (`layout-figures`) and the IR
-maps (`ir-maps`). From an empty `build/` it takes about 5 hours on 8
-threads: about 145 minutes for the tile (42 of them in detailed routing, 39
-in the closure stage and 41 in the port window stages), 75 for the top (24
-of them in the cluster input ECO's second routing), 55 for the two sign-off
-runs and 35 for the project's own checks. These times were summed from the
-stages as they ran for T6 to T8, F4 and F5; `make signoff` was not timed as
-one command.
+`make signoff` builds both levels to GDS and their hand-off views, runs
+`signoff run --record` on each, then the project's own checks: scan shift
+and four-state reset on the final netlists (`gatecheck-*`), flat timing and
+skew across the hierarchy (`flat-timing`, `clock-skew`), layout figures
+(`layout-figures`), the IR maps and the two levels' summed drop (`ir-maps`,
+`ir-budget`), the views against flat timing (`view-difference`) and the
+mutant proofs (`mutant-proofs`). From an empty `build/` it takes about 4 hours on 8
+threads, summed from the stages as they ran for T9 to T11 and F7: about 100
+minutes for the tile (22 of them in detailed routing, 22 in the closure
+stage, 27 in the port window plan and its ECO and 20 in the plans and swaps
+after it), 50 for the top (23 in routing and 20 in the cluster input ECO's
+second routing), 50 for the two sign-off runs and 30 for the project's own
+checks. `make signoff` has not been timed as one command.
 
 ## Layout of the repository
 

@@ -36,16 +36,16 @@ it.
 | skew across the hierarchy | 100 ps, neighbours 40 ps | 81.0 ps at SS, 64.4 ps at FF; neighbours within 12.1 ps; root 28.5 ps before the tiles at SS, 33.4 ps at FF | F7 |
 | tile throughput | 1.0 flit per cycle per port | `port_flits_per_cycle` 1.000 | T11 run |
 | root throughput | 1.0 beat per cycle | `axis_beats_per_cycle` 1.00 | F7 run |
-| coverage | 90% of lines and branches | tile 100% and 100%, fabric 99.4% and 98.5% | T11, F5 runs |
+| coverage | 90% of lines and branches | tile 100% and 100%, fabric 99.4% and 98.5% | T11, F7 runs |
 | tile size | about 27,000 cells | 24,749 synthesized, 28,839 routed (`MERGE_ENTRIES` = 4) | T11 |
 | top size | about 14,000 own cells | 21,912 routed with taps, with the clock trunk, pads and repair | F7 |
 | tile utilization | 52% of the finished layout, within 1 point | 51.2% | T11 |
 | tile outline | about 3:2; die at most 9,650 um2 | core 113.7 x 75.9 um (1.50); die 9,038 um2 | T11 |
 | top channels | at most 10 um; die at most 96,300 um2 | 9.88 um; die 523.0 x 173.9 um, 90,947 um2 | F7 |
 | SLVT share | at most 28% | tile 10.4%, top 7.6% | T11, F7 |
-| power, workload run at TT | | tile 10.79 mW | T11 |
-| static IR drop per rail | 0.7% tile, 1.7% top | tile passes (`ir` check) | T11 |
-| DRC and LVS | none | tile deck and LVS pass | T11 |
+| power, workload run at TT | | tile 10.79 mW, fabric 90.9 mW | T11, F7 |
+| static IR drop per rail | 0.7% tile, 1.7% top, 3% summed at 1.25 times the power | tile 0.419% VDD, 0.434% VSS; top 0.485% VDD, 0.668% VSS; summed at 1.25 times 1.131% and 1.378% | T11, F7 (IR with F7's bumps) |
+| DRC and LVS | none | deck and LVS pass at both levels | T11, F7 |
 
 IR drop maps of both rails are in `doc/images/ir_*.png`, drawn by
 `scripts/ir_map.py` from the `ir` check's voltage files.

@@ -64,8 +64,9 @@ timing views carry derated input checks, the earliest clock-to-output in the
 FF view and the trunk's clock slew, so that they agree with flat timing
 (`runs/views_and_flat.rst`). The four mutants that survive the benches are
 proven equal to the design at their level's ports (`runs/mutant_proofs.rst`).
-Scan shift through the tile's chains and the four-state reset simulation pass
-on T11.
+Scan shift through all 34 chains and the four-state reset simulation pass on
+the final netlists of T11 and F7, and `make handoff` wrote the 21 views of
+both levels from T11 and F7 and read each back.
 
 Open, each a row of `signoff/pending`:
 

@@ -383,7 +383,11 @@ reaches across the die. The reset wire to a tile has most of the cycle, since
 the tile's ``rst_n`` budget is 600 ps. The pad is a chain of BUFx4 set on
 placement estimates. Routed, the root's registers came out 42 ps after the
 tiles' at SS, within the skew limit but enough to cost hold on the row links
-in flat timing, so the pad should be set on routed parasitics.
+in flat timing, so the pad should be set on routed parasitics. The flow
+instead carries an allowance for that shift from run to run, and with T11's
+shorter tree it failed: F7's root came 28.5 ps before the tiles at SS and
+33.4 ps before at FF in flat timing, where F5's had come 0.6 and 11.1 ps
+before.
 
 Power
 -----

@@ -1,7 +1,7 @@
 Integrating the fabric
 ======================
 
-``rtr_fabric`` is a hard block of 525.204 by 174.420 um. You place it in the
+``rtr_fabric`` is a hard block of 523.044 by 173.880 um. You place it in the
 NPU with its west edge facing the global buffer and its north and south edges
 facing the eight compute clusters. It runs on one clock, ``clk``, at 889 ps in
 functional mode and 10 ns in scan shift mode, and it has one synchronous reset,
@@ -9,35 +9,38 @@ functional mode and 10 ns in scan shift mode, and it has one synchronous reset,
 and the tile. The specification (Bataan-RTR specification) derives the sizes
 and budgets used here.
 
-Every figure below names the run that made it. T8 is the routed tile and F5
-the routed top built on it. "Flat" means the project's flat timing of F5 with
-T8's netlist and parasitics in every tile (``make flat-timing clock-skew``).
+Every figure below names the run that made it. T11 is the routed tile and F7
+the routed top built on it. T8 and F5 are the pair before them, and their
+figures stay only where the new pair has not been measured, as the text says.
+"Flat" means the project's flat timing of a top with the tile's netlist and
+parasitics in every tile (``make flat-timing clock-skew``).
 
 Outline and pins
 ----------------
 
 The block's origin is its lower left corner, and it is placed in orientation
-N. Tile row 0 sits at y 92.112 um and row 1, mirrored, at y 4.092 um, with the
-tile columns at x 26.064, 152.304, 278.544 and 404.784 um. The block's own
-signals use M2 to M7 and its supply straps on M8 and M9 cover the whole
-outline, so no layer is left for routing over it. Signal pins are 24 nm wide
-and 300 nm deep. The east edge has no pins.
+N. The tile is 115.830 by 78.030 um (T11). Tile row 0 sits at y 91.824 um in
+orientation N and row 1, mirrored (FS), at y 4.074 um, with the tile columns
+at x 26.064, 151.776, 277.488 and 403.200 um (F7). The block's own signals use
+M2 to M7 and its supply straps on M8 and M9 cover the whole outline, so no
+layer is left for routing over it. Signal pins are 24 nm wide and 300 nm deep.
+The east edge has no pins. The positions below are pin centres in F7's DEF.
 
 ========== ===== ======================================================= =========================
 edge       layer pins                                                    position (um)
 ========== ===== ======================================================= =========================
-west       M4    ``scan_out[33]``                                        y 0.972
-west       M4    ``m_axis_tdata``                                        y 6.540 to 79.692
-west       M4    ``m_axis_tuser``, ``m_axis_tready``, ``m_axis_tvalid``  y 80.268 to 86.028
-west       M4    ``scan_in[33]``                                         y 86.604
-west       M4    ``clk``, ``rst_n``, ``scan_en``                         y 87.180, 87.804, 88.428
-west       M4    ``scan_in[32]``                                         y 89.052
-west       M4    ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``  y 89.676 to 90.924
-west       M4    ``s_axis_tdata``                                        y 91.548 to 170.796
-west       M4    ``scan_out[32]``                                        y 173.388
-north      M5    ``cluster0_*`` to ``cluster3_*``                        x 30.300 to 137.820 for
+west       M4    ``scan_out[33]``                                        y 1.020
+west       M4    ``m_axis_tdata``                                        y 6.300 to 79.452
+west       M4    ``m_axis_tuser``, ``m_axis_tready``, ``m_axis_tvalid``  y 80.028 to 85.788
+west       M4    ``scan_in[33]``                                         y 86.364
+west       M4    ``clk``, ``rst_n``, ``scan_en``                         y 86.940, 87.564, 88.188
+west       M4    ``scan_in[32]``                                         y 88.812
+west       M4    ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``  y 89.436 to 90.684
+west       M4    ``s_axis_tdata``                                        y 91.308 to 170.556
+west       M4    ``scan_out[32]``                                        y 172.860
+north      M5    ``cluster0_*`` to ``cluster3_*``                        x 30.012 to 137.532 for
                                                                          cluster 0, each next
-                                                                         cluster 126.240 further
+                                                                         cluster 125.712 further
                                                                          east
 north      M5    ``scan_in[0:15]``, ``scan_out[0:15]``                   within the span of the
                                                                          chain's tile
@@ -48,7 +51,7 @@ south      M5    ``cluster4_*`` to ``cluster7_*``, ``scan_in[16:31]``,   the sam
 On the north and south edges the pins are on a 0.384 um pitch. Bit *i* of
 ``clusterN_tx_data`` sits beside bit *i* of ``clusterN_rx_data``, and the
 valid, VN, sideband and credit pins sit in the middle of the cluster's span
-(x 80.988 to 87.516 um for cluster 0). Cluster *N* + 4 has its pins at exactly
+(x 80.700 to 87.228 um for cluster 0). Cluster *N* + 4 has its pins at exactly
 the x of cluster *N*, so a cluster placed against row 1 sees the same pin
 order as one against row 0. On the west edge the pitch is 0.576 or 0.624 um.
 The DEF (``build/rtr_fabric/6_final.def``) gives every pin's exact place.
@@ -57,28 +60,29 @@ Supply and bumps
 ----------------
 
 The supply pins are the block's M9 straps. They are 1.6 um wide, run from
-y 0.261 to 174.159 um and alternate between the nets every 5 um.
+y 0.261 to 173.619 um and alternate between the nets every 5 um (F7).
 
 ====== ======== ================================= ==============================
 net    straps   x of the strap centres (um)       bumps
 ====== ======== ================================= ==============================
-VDD    52       7.602 + 10 *k*, *k* = 0 to 51     33, on the 50 um grid centred
-                                                  on the die: x 12.602 to
-                                                  512.602, y 37.210, 87.210,
-                                                  137.210
-VSS    53       2.602 + 10 *k*, *k* = 0 to 52     40, the same grid moved 25 um
-                                                  in x and y: x 37.602 to
-                                                  487.602, y 12.210 to 162.210
+VDD    52       6.522 + 10 *k*, *k* = 0 to 51     33, on the 50 um grid centred
+                                                  on the die: x 11.522 to
+                                                  511.522, y 36.940, 86.940,
+                                                  136.940
+VSS    53       1.522 + 10 *k*, *k* = 0 to 52     40, the same grid moved 25 um
+                                                  in x and y: x 36.522 to
+                                                  486.522, y 11.940 to 161.940
 ====== ======== ================================= ==============================
 
-Each bump is a 16 um square that covers two straps of its own net. The IR
-drop sign-off of F5 fed each bump's two straps at five points along 16 um,
-and read 0.58% on VDD and 0.80% on VSS against the top's share of 1.7%. The
-feed points are in ``signoff/rtr_fabric_bumps.toml``, which
-``flow/rtr_fabric/bumps.tcl`` writes from the power grid (``make
-fabric-bumps``). If your bumps sit elsewhere, run the fabric's IR check again
-with your own feed points, because the drop at the top depends on a bump of
-each net near every tile.
+Each bump is a 16 um square that covers two straps of its own net. The bumps
+above are those that ``flow/rtr_fabric/bumps.tcl`` (``make fabric-bumps``)
+places on F7's power grid. It feeds each bump's two straps at five points
+along 16 um, and the fabric's IR check reads these feed points from
+``signoff/rtr_fabric_bumps.toml``. With them the IR check of F7 read 0.485% on
+VDD (3.4 mV, over tile (0, 2)) and 0.668% on VSS (4.68 mV, over tile (1, 3)),
+against the top's share of 1.7%. If your bumps sit elsewhere, run the
+fabric's IR check again with your own feed points, because the drop at the top
+depends on a bump of each net near every tile.
 
 The VDD and VSS pins of the DEF also carry the ends of the lower grid layers
 (M1, M2, M4, M6 and M8) at the west and east edges. Connect the supply to the
@@ -87,33 +91,43 @@ M9 straps only, since the sign-off fed no other layer.
 Clock
 -----
 
-``clk`` enters on the west edge halfway up (M4, y 87.180 um). The SDC drives
-it from a ``BUFx4_ASAP7_75t_R``, which gives about 20 ps of slew at the pin at
-SS, so you should drive it at least as strongly. Inside the block a trunk runs
-along the channel between the rows to the centre and splits into equal
-branches to the eight tiles. The root's branch is padded to the tiles'
-insertion delay.
+``clk`` enters on the west edge halfway up (M4, y 86.940 um). The SDC drives
+it from a ``BUFx4_ASAP7_75t_R``, which gives 19.7 ps of slew at the pin at SS
+and 10.1 ps at FF (flat timing of F7), so you should drive it at least as
+strongly. Inside the block a trunk runs along the channel between the rows to
+the centre and splits into branches to the eight tiles. The root's branch is
+padded to the tiles' insertion delay, but on F7 the pad falls short (see
+`Open items`_).
 
-The insertion delay from ``clk`` to the registers was measured flat on F5
-with T8. Scan shift mode uses the same tree and gives the same figures.
+The insertion delay from ``clk`` to the registers was measured by flat timing
+of F7 on T11 (``build/flat/skew_*.txt``). The SS figures are the latest
+arrivals and the FF figures the earliest, as setup and hold use them. Scan
+shift mode uses the same tree and gives the same figures.
 
 ========================== ========== ==========
 arrival at the registers   SS (ps)    FF (ps)
 ========================== ========== ==========
-earliest                   515.5      278.4
-mean of the root           554.7      291.3
-mean of the tiles          555.3      302.4
-latest                     587.9      327.9
-skew                       72.3       49.5
+earliest                   462.4      245.5
+mean of the root           478.2      252.1
+mean of the tiles          506.6      285.5
+latest                     543.4      309.9
+skew                       81.0       64.4
 ========================== ========== ==========
 
-Neighbouring tiles are within 11.6 ps of each other at SS, against 40 ps.
+Neighbouring tiles are within 15.9 ps of each other at SS and 12.1 ps at FF,
+against 40 ps, and the global skew is within the specification's 100 ps at
+both corners. The root's registers arrive 28.5 ps before the tiles' at SS and
+33.4 ps before at FF. On F5 with T8 the same offsets were 0.6 ps and 11.1 ps.
+
 The port budgets below count from the mean arrival, so your tree must bring
 the edge to the cluster and global buffer registers that face the fabric at
-the fabric's mean arrival. Treat the ``clk`` pin as a sink with an insertion
-delay of its own of about 555 ps at SS and 300 ps at FF. Note that a tree on
-your side that matches this delay at SS need not match it at FF, and the
-remainder then falls into your skew budget.
+the fabric's mean arrival. The cluster ports are registered in the tiles and
+the root port in the root, so on F7 the two sides see edges about 30 ps
+apart. Treat the ``clk`` pin as a sink with an insertion delay of its own of
+about 505 ps at SS and 285 ps at FF, which is where flat timing of F7 finds
+the mean of all registers. Note that a tree on your side that matches this
+delay at SS need not match it at FF, and the remainder then falls into your
+skew budget.
 
 Port budgets
 ------------
@@ -150,12 +164,16 @@ arrival of the edge that launches it.
 Which registers make the mean depends on how the fabric is timed. In the top's
 own sign-off the tiles are Liberty cells, whose registers the helper does not
 see, so the mean is the root's (reference pin
-``u_root.u_merge.gen_entry[0].save_q[22]_reg/CLK`` at SS and
-``u_root.beat_data[7]_reg/CLK`` at FF in F5's sign-off). Flat, the mean is
-over every register, and the reference was a root register at SS and a tile
-register at FF. The two means agree within 0.6 ps at SS, but at FF the root's
-registers are 11.1 ps ahead of the tiles', so flat timing at FF counts the
-budgets from a later point.
+``u_root.u_merge.carry_sums[428]_reg/CLK`` at SS and
+``u_root.u_merge.gen_resolve[3].carry_lane[25]_reg/CLK`` at FF in F7's
+sign-off). Flat, the mean is over every register, and the reference is a tile
+register at both corners (``u_tile_r1c2/u_vert_buffer.g_slot[1].data[50]_reg``
+at SS and ``u_tile_r0c2/u_vert_buffer.g_slot[2].data[62]_reg`` at FF, F7 on
+T11). Because the root's registers arrive about 30 ps before the tiles' on F7
+(see `Clock`_), the top's sign-off counts the budgets from an earlier edge
+than flat timing does. Hold at FF of a cluster input is therefore tighter in
+the top's sign-off, and setup at SS tighter in flat timing (see `Open
+items`_).
 
 Reset
 -----
@@ -195,12 +213,14 @@ Change it while ``clk`` is stopped, or time that path in your own
 constraints.
 
 The table below is the output of ``python3 scripts/chain_table.py --chains
-build/rtr_fabric/scan_chains.csv --def build/rtr_fabric/6_final.def`` on F5.
-The chain list it reads gives every flip-flop of every chain in shift order
-with the inversions up to it, and ``scripts/scan_chains.py`` writes it from
-the final database (``make gatecheck-fabric``). The scan shift simulation
-(``scripts/scan_shift.py``) shifted every bit of all 34 chains through to
-``scan_out`` on F5's final netlist.
+build/rtr_fabric/scan_chains.csv --def build/rtr_fabric/6_final.def`` on F7,
+and it is the same as F5's. The chain list it reads gives every flip-flop of
+every chain in shift order with the inversions up to it, and
+``scripts/scan_chains.py`` writes it from the final database (``make
+gatecheck-fabric``). The scan shift simulation (``scripts/scan_shift.py``)
+shifted every bit of all 34 chains through to ``scan_out`` on F7's final
+netlist, each with its expected inversion, and the outputs were as expected
+after the reset of five edges that follows the shift.
 
 .. Generated by scripts/chain_table.py from build/rtr_fabric/scan_chains.csv; do not edit.
 
@@ -246,113 +266,192 @@ chain scan in         scan out         in at    out at   flops inverts content
 Views
 -----
 
-The tile's views are written from T8's final database by ``make tile-views``
-into ``build/rtr_tile/views``. Each Liberty view is written in an OpenROAD
-session that holds its corner alone, because with several corners loaded
-every view would get the slow clock-to-output delays.
+``make handoff`` writes the views of both levels into ``build/handoff`` and
+reads each one back with the tool that uses it. It copies the tile's views
+from ``build/rtr_tile/views``, which ``make tile-views`` writes from T11's
+final database, and writes the fabric's own from F7's final database. Each
+Liberty view is written in an OpenROAD session that holds its corner alone,
+because with several corners loaded every view would get the slow
+clock-to-output delays. ``SHA256SUMS`` lists the checksum of every view, and
+it is written only once every read-back has passed.
 
-=========== ======================== =================== ===========================================
-view        file                     corner              written by
-=========== ======================== =================== ===========================================
-LEF         ``rtr_tile.lef``                             ``write_abstract_lef``, with every occupied
-                                                         layer blocked whole
-netlist     ``rtr_tile.v``                               the final netlist without taps and fillers
-SPEF        ``rtr_tile_SS.spef``,    SS, TT, FF          one extraction, because ASAP7 has one set
-            ``_TT``, ``_FF``                             of extraction rules, so the three files
-                                                         hold the same values
-Liberty     ``rtr_tile_SS.lib``      SS, 0.63 V, 100 C   ``write_timing_model`` on the functional
-                                                         SDC without its driving cells, with no
-                                                         source latency
-Liberty     ``rtr_tile_TT.lib``      TT, 0.70 V, 25 C    as SS
-Liberty     ``rtr_tile_FF.lib``      FF, 0.77 V, 0 C     as SS
-SDC         ``rtr_tile.sdc``                             a copy of ``constraints/rtr_tile_func.sdc``,
-                                                         with the shift mode in
-                                                         ``constraints/rtr_tile_shift.sdc``
-=========== ======================== =================== ===========================================
+=========== ================================ ================================== ======================================
+view        tile                             fabric                             written by
+=========== ================================ ================================== ======================================
+LEF         ``rtr_tile.lef``                 ``rtr_fabric.lef``                 ``write_abstract_lef``, with every
+                                                                                occupied layer blocked whole
+GDS                                          ``rtr_fabric.gds``                 the final GDS, with the tile's GDS
+                                                                                merged in
+netlist     ``rtr_tile.v``                   ``rtr_fabric.v``                   the final netlist without taps and
+                                                                                fillers
+SPEF        ``rtr_tile.spef``                ``rtr_fabric.spef``                one extraction for every corner,
+                                                                                because ASAP7 has one set of
+                                                                                extraction rules. The fabric's holds
+                                                                                the top's own nets.
+Liberty     ``rtr_tile_SS.lib``,             ``rtr_fabric_SS.lib``,             ``write_timing_model`` on the
+            ``_TT``, ``_FF``                 ``_TT``, ``_FF``                   functional SDC without its port
+                                                                                drivers and delays, with no source
+                                                                                latency, then corrected (below)
+SDC         ``rtr_tile_func.sdc``,           ``rtr_fabric_func.sdc``,           copies of the files in
+            ``rtr_tile_shift.sdc``           ``rtr_fabric_shift.sdc``           ``constraints/``
+scan chains ``rtr_tile_scan_chains.csv``,    ``rtr_fabric_scan_chains.csv``,    every flip-flop of every chain in
+            ``.txt``                         ``.txt``                           shift order with its inversions,
+                                                                                traced from the final database and
+                                                                                compared with the stitch report
+=========== ================================ ================================== ======================================
 
-The fabric's layout is F5 in ``build/rtr_fabric``, built by ``make
-fabric-final``.
+The Liberty corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+(0.77 V, 0 C). The read-back checks that each LEF and its Liberty views give
+the same signal pins, that each netlist links and holds no physical-only
+cell, that each SPEF annotates every driver that has a load, that the SDC of
+each mode matches its objects on the netlist, that each chain list names
+every scan flip-flop of the netlist once, and that the GDS places the tile
+eight times and has shapes in every cell. The fabric's read-back links its
+netlist to the tile's LEF and Liberty view. The final DEF
+(``build/rtr_fabric/6_final.def``) is not copied into ``build/handoff``.
 
-=========== ============================================ ================================================
-view        file                                         note
-=========== ============================================ ================================================
-GDS         ``6_final.gds``                              with the tile's GDS merged in
-DEF         ``6_final.def``                              pins, outline and supply straps
-SPEF        ``6_final.spef``                             the top's own nets, one extraction for every
-                                                         corner
-netlist     ``build/flat/rtr_fabric.v``                  without physical-only cells, written by ``make
-                                                         flat-timing``
-SDC         ``constraints/rtr_fabric_func.sdc``,         one file per mode
-            ``constraints/rtr_fabric_shift.sdc``
-=========== ============================================ ================================================
+``make handoff`` was run on T11 and F7, with ``HANDOFF_DIR`` set to another
+folder, and every read-back passed:
 
-The Makefile does not yet write a LEF or a Liberty view of the fabric itself.
+=========== ====================================== ======================================
+read-back   tile (T11)                             fabric (F7)
+=========== ====================================== ======================================
+LEF         115.830 by 78.030 um, 1,115 signal     523.044 by 173.880 um, 2,525 signal
+            pins, VDD and VSS                      pins, VDD and VSS
+Liberty     SS, TT and FF, each with the LEF's     SS, TT and FF, each with the LEF's
+            pins                                   pins
+netlist     1,115 ports, 28,839 cells              2,525 ports, 18,832 cells
+SPEF        every driver with a load annotated     every driver with a load annotated
+SDC         both modes match their objects         both modes match their objects
+scan chains 4 chains, 4,824 flip-flops             34 chains, 41,171 flip-flops
+GDS                                                176 cells, the tile placed 8 times
+=========== ====================================== ======================================
+
+The tile's SDC gives its local port 650 ps each way, which is the fabric's
+578 ps with the strip buffer, the trunk's OCV and the tile's clock offset
+added (specification, section Local port). Time the cluster ports against the
+fabric's own budgets (see `Port budgets`_), never against the tile's.
+
+Corrections to the timing views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A view that ``write_timing_model`` writes unchanged reads the fabric's
+cluster ports differently from flat timing. ``flow/common/timing_view.tcl``
+therefore corrects every Liberty view of both levels, and
+``flow/rtr_tile/views.tcl`` gives the tile's ``clk`` pin the trunk's slew.
+``runs/views_and_flat.rst`` records the measurements on T8 and F5 that led to
+the three corrections.
+
+* The input check arcs are derated. ``write_timing_model`` moves the SDC's
+  timing derates aside while it builds the model, so its setup and hold arcs
+  are nominal, and the level above applies no derate to a check arc. The
+  script measures the setup and hold margin of every input again with the
+  derates, from an input delay of zero on that pin alone, and writes them
+  into the check arcs. On T8's SS view the setup arcs moved by +10.9 to
+  +34.0 ps and the hold arcs by +14.1 to +20.9 ps. Each of T11's three views
+  carries 2,228 derated check values.
+* The FF view carries the earliest clock-to-output. The model builds each
+  clock-to-output table from the latest path to the output, and the level
+  above reads the same table for hold. The FF view, which times hold, moves
+  every table to the earliest path from the clock edge to the pin, with the
+  derates off as they are for the model's own delays. On T8 this moved the
+  1,108 tables by -7.3 to -12.4 ps, and T11's FF view has its 1,108 tables
+  moved the same way. The SS and TT views keep the latest path. A Liberty arc
+  has one table for both checks, so the SS view is optimistic for hold and
+  the FF view for setup, by about the same shift. Time setup at SS and hold
+  at FF through the views.
+* The tile's ``clk`` pin gets the trunk's slew. The model's tables are
+  indexed by output load alone, so the clock slew that the model is written
+  with stays in every arc. Without a driver the pin's edge would be ideal,
+  which clocks the tile's first buffers early and moves every check and
+  clock-to-output arc a few ps away from flat timing. T11's views are written
+  with 29.0 ps at SS, 24.0 ps at TT and 18.5 ps at FF on ``clk``, which are
+  the slews of F5's trunk at the eight tiles' ``clk`` pins (26 to 32 ps at SS,
+  18 to 19 ps at FF).
+
+The fabric's own views are written with an ideal edge on its ``clk`` pin,
+because the slew there comes from your tree, so they leave out the effect of
+that slew on the first trunk buffer.
 
 Views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Timing through the tile's Liberty views reads the cluster inputs better than
-flat timing does. On ``cluster0_rx_valid`` at SS, the top's sign-off through
-T8's SS view read +0.69 ps on F5, and flat timing read -11.8 ps.
+The differences below were measured port by port on all 2,168 cluster ports
+by ``make view-difference`` on F7 with T11 (``build/flat/view_difference.txt``).
+The flat figures come from sessions at SS and FF that load the design as
+``make flat-timing`` does, and the view figures from the sessions of F7's
+sign-off, which time every tile through T11's views. A positive difference
+means that the views read better than flat timing. Sign-off extracts the top's
+parasitics afresh while flat timing reads the flow's SPEF, so a part of each
+difference can come from the extraction.
 
-The cause is in ``write_timing_model``. It moves the SDC's timing derates
-aside while it builds the model and restores them afterwards. Each input's
-setup and hold arc is therefore the nominal difference between the tile's
-internal data path and its internal capture clock, plus the register's own
-check. At the top a check arc is not derated, so the arc misses 5% of the
-internal data path and 5% of the internal capture clock. On the cluster
-inputs the tile's clock reaches the capturing registers about 200 ps after
-the tile's ``clk`` pin at SS, so the clock alone accounts for about 10 ps.
-The clock-to-output arcs are delay arcs, and the top derates them by 5% like
-any cell arc, so for setup the outputs agree within a few ps, on the safe
-side. Each clock-to-output arc is built from the latest path to its output,
-and the top uses that arc for hold too, so hold through the view is
-optimistic on the outputs.
+============ ========== ====== ========================= ==================================== ===================================
+check        ports      corner views minus flat          worst through the views              worst flat
+============ ========== ====== ========================= ==================================== ===================================
+setup        inputs     SS     +33.0 to +35.3 ps         +1.4 ps, ``cluster3_rx_data[91]``    -32.9 ps, ``cluster2_rx_data[58]``
+setup        outputs    SS     -42.2 to -38.1 ps         -0.4 ps, ``cluster5_tx_data[23]``    +39.4 ps, ``cluster4_tx_data[23]``
+hold         inputs     FF     -34.8 to -33.7 ps         -31.9 ps, ``cluster5_rx_data[61]``   +2.6 ps, ``cluster4_rx_data[61]``
+hold         outputs    FF     +37.7 to +38.8 ps         +88.9 ps, ``cluster3_tx_data[114]``  +50.5 ps, same
+============ ========== ====== ========================= ==================================== ===================================
 
-The differences below were measured port by port on every cluster port, in
-flat sessions of F5 on T8 at SS and FF that load the design as ``make
-flat-timing`` does. The view figures are those of F5's sign-off on T8's
-views. A positive difference means that the views read better than flat
-timing. Sign-off extracts the top's parasitics afresh while flat timing reads
-the flow's SPEF, so a part of each difference can come from the extraction.
+Each difference now lies in a band 1 to 4 ps wide, and inputs and outputs
+move in opposite directions. That is the effect of the budgets' reference
+(see `Port budgets`_). The top's sign-off counts from a root register and
+flat timing from a tile register, which on F7 arrives about 30 ps later (see
+`Clock`_). The views therefore read input setup and output hold better than
+flat timing, and input hold and output setup worse. With the reference taken
+out, the views themselves differ from flat timing by a few ps
+(``runs/views_and_flat.rst``, section After the fixes). On F5 with T8, where
+the offset was small at SS, the views still had nominal check arcs and read
+the input setup 12.4 to 18.6 ps better than flat timing, with a spread of
+6 ps.
 
-============ ========== ====== ========================= ================================== ================
-check        ports      corner views minus flat          worst through the views            worst flat
-============ ========== ====== ========================= ================================== ================
-setup        inputs     SS     +12.4 to +18.6 ps         +0.7 ps, ``cluster0_rx_valid``     -11.8 ps, same
-setup        outputs    SS     -6.4 to -2.4 ps           +18.7 ps, ``cluster0_tx_data[18]`` +21.9 ps, same
-hold         inputs     FF     -1.8 to +0.9 ps           +2.3 ps, ``cluster0_rx_vn``        +2.6 ps, same
-hold         outputs    FF     +22.1 to +26.0 ps         +82.2 ps,                          +57.3 ps, same
-                                                         ``cluster2_tx_data[109]``
-============ ========== ====== ========================= ================================== ================
+The clock slew that the tile's views assume is close to F7's. In flat timing
+of F7 the worst slew at the first clock buffers inside the tiles is 37.3 to
+38.0 ps at SS and 27.2 to 27.7 ps at FF. A session of T11 alone, with the
+views' slew on ``clk``, gives 39.9 ps and 30.5 ps at the same buffers.
 
-The hold figures of the inputs agree at FF only because two offsets cancel.
-The missing derates make the views optimistic, and flat timing counts the
-budgets from the later mean of all registers (see `Port budgets`_). On the
-outputs at FF the two offsets add up. Until the
-views carry derated check arcs, add 19 ps to the setup requirement of every
-cluster input when you time through the views, and take 26 ps from the hold
-margin of every path that starts at a cluster output, or time the fabric
-flat.
+If you clock the cluster registers at the tiles' mean arrival, as flat timing
+assumes, read the cluster ports from flat timing. Through the views the
+cluster inputs then read up to 35.3 ps better for setup at SS, and the
+cluster outputs up to 38.8 ps better for hold at FF, than they are.
 
 Open items
 ----------
 
-The design is not signed off as a whole. Both levels end ``SIGNOFF PASS``
-(T8 and F5), and these rows of ``signoff/pending`` stay open.
+The design is not signed off as a whole. The tile ends ``SIGNOFF PASS``
+(T11), and the top ends ``SIGNOFF FAIL`` (F7). These rows of
+``signoff/pending`` stay open.
 
-======================== ===========================================================
-row                      figure
-======================== ===========================================================
-``flat_timing``          72 cluster end points short of setup at SS in flat timing of
-                         F5 on T8, by up to 11.8 ps. They are the ``local_rx_valid``
-                         and ``local_rx_vn`` paths of every tile and eight data bits
-                         of row 0's east tiles. The top's sign-off passes them
-                         through the tile's views (see `Views against flat
-                         timing`_).
-``rtr_tile_utilization`` 54.8% of the finished tile against 52% (T7 and T8). The
-                         outline is fixed, so it does not change what you place.
-======================== ===========================================================
+========================= ===========================================================
+row                       figure
+========================= ===========================================================
+``rtr_fabric:slack``      838 end points short of hold at FF in F7's sign-off, which
+                          times the tiles through T11's views, by up to 31.4 ps
+                          (``cluster5_rx_data[61]`` into tile (1, 1)), and 90 at TT
+                          by up to 14.4 ps. Of those at FF, 817 start at a cluster
+                          input, 12 at the root's links into the column 0 tiles and
+                          9 at ``scan_in``. Setup at SS misses by 17.9 ps on the
+                          root's descriptor skid gate enable from tile (1, 0), and
+                          by less than 1 ps on ``clusterN_tx_data[23]`` of the two
+                          west columns.
+``rtr_fabric:electrical`` 33 scan enable pins of root registers at up to 385 ps of
+                          slew at SS against 320 ps (F7).
+``flat_timing``           2,456 of the 4,288 cluster end points short of setup at SS
+                          in flat timing of F7 on T11, by up to 32.9 ps
+                          (``cluster2_rx_data[58]`` into tile (0, 2)), and 2 root end
+                          points by up to 27.1 ps (``m_axis_tready`` to the result
+                          skid's gate enable). Hold at FF passes flat, with +2.6 ps on
+                          the cluster ports and +0.7 ps in the root.
+========================= ===========================================================
 
-The fabric's own LEF and Liberty views are not built yet, and the tile's
-Liberty views still carry the nominal input check arcs described above.
+The timing rows come from the root's clock offset. On F7 the root's registers
+arrive 28.5 ps before the tiles' at SS and 33.4 ps before at FF (see
+`Clock`_), because the allowance with which the flow pads the root's branch
+did not hold for T11's shorter tree (specification, section Clock tree). The
+early root tightens hold at the cluster inputs in the top's sign-off, and the
+hold buffers that the top keeps on the cluster strips for it cost those
+inputs' setup in flat timing. Until the offset is closed, clock the cluster
+registers at the tiles' mean arrival and not at the root's, because flat
+timing passes hold at FF only from that edge, and time the cluster ports flat
+as well as through the views.

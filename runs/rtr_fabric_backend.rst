@@ -215,10 +215,16 @@ routed root came 28.5 ps before them in flat timing, so the shift was about
 -3 ps, not +25. The tree stage counts each tile's registers at its clk pin
 plus the tile's own mean insertion, 185.4 ps at SS for T11 with the flow
 SDC's driving cell on ``clk``, and in the fabric the tile's registers come
-about 18 ps sooner after the pin. A smaller allowance (22 ps in place of 43,
-F8) put the root 4.6 ps before the tiles at the tree stage; F8 was started
-from F7's placement to see the routed balance and was not finished in this
-round.
+about 18 ps sooner after the pin. Two trials from F7's placement with smaller allowances (22 and 13 ps in
+place of 43, run by hand outside make) put the root 4.6 ps before and 3.1 ps
+after the tiles at the tree stage, and both stopped in the route stage's
+repair on global routing with the same error at the same place::
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (56, 153) usage=65535 limit=3300
+
+F7's route stage passed the same repair from the same placement, so the
+error follows the changed tree. Neither trial reached detailed routing, and
+the flow keeps F7's allowance of 43 ps.
 
 The root's scan enable pins break the 320 ps slew limit after the trim ECO's
 second routing (385 ps at SS): the route stage repairs slew on its global

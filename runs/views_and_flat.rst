@@ -82,6 +82,8 @@ flat timing's (``make view-difference``, ``scripts/view_ports.tcl``)::
    setup SS     2168      -32.92        -0.40           35.31            42.21
    hold FF      2168        2.63       -31.88           38.79            34.76
 
+Inputs are the 1,088 ``rx`` ports and ``tx_credit``, outputs the other 1,080.
+
 =========== ======== ============== ===============
 corner      ports    mean, inputs   mean, outputs
 =========== ======== ============== ===============

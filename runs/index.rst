@@ -28,6 +28,7 @@ F4    fabric  4         final   -23.1    -3.634    +0.1      0        0     2,53
 F5    fabric  4         final   +0.7     0         +1.5      0        0     2,463.2      Clock tree and routing of the fabric
 F6    fabric  4         plan    n/a      n/a       n/a       0        n/a   n/a          Clock tree and routing of the fabric
 F7    fabric  4         final   -17.9    -0.018    -31.4     0        0     2,583.6      Clock tree and routing of the fabric
+F8    fabric  4         route   n/a      n/a       n/a       n/a      n/a   n/a          Clock tree and routing of the fabric
 ===== ======= ========= ======= ======== ========= ========= ======== ===== ============ ===========================
 
 T1 and F1 ran on RTL that has since changed and can't be rebuilt from this
@@ -48,4 +49,6 @@ records of their own. T9's slacks are its swap round's single-corner
 estimates, since it was not signed off; T10's sign-off met every slack and
 failed on slew. F6 was stopped in its cluster input ECO
 when T10 replaced T9, whose views it was built on. F7's sign-off failed on
-slack and slew, and its record gives the cause.
+slack and slew, and its record gives the cause. F8 is two trials of a smaller
+root pad allowance from F7's placement, run by hand, which stopped in the
+route stage with GRT-0228.

@@ -33,7 +33,7 @@ it.
 | clock, SS with OCV | 889 ps | tile +1.5 ps; top -17.9 ps (1 end point) | T11, F7 |
 | hold, SS and FF | 8 ps uncertainty | tile +1.1 ps at FF; top -31.4 ps at FF (838 cluster inputs) | T11, F7 |
 | flat timing, both levels | no negative slack | cluster -32.9 ps setup (2,456 end points), +2.6 ps hold at FF; root -27.1 ps setup (2), +0.7 ps hold at FF; mesh links +127.6 ps setup, +36.1 ps hold at FF; tile copies +3.6 ps setup, +2.2 ps hold | F7 |
-| skew across the hierarchy | 100 ps, neighbours 40 ps | 81.0 ps at SS, 64.4 ps at FF; neighbours within 12.1 ps; root 28.5 ps before the tiles at SS, 33.4 ps at FF | F7 |
+| skew across the hierarchy | 100 ps, neighbours 40 ps | 81.0 ps at SS, 64.4 ps at FF; neighbours within 15.9 ps; root 28.5 ps before the tiles at SS, 33.4 ps at FF | F7 |
 | tile throughput | 1.0 flit per cycle per port | `port_flits_per_cycle` 1.000 | T11 run |
 | root throughput | 1.0 beat per cycle | `axis_beats_per_cycle` 1.00 | F7 run |
 | coverage | 90% of lines and branches | tile 100% and 100%, fabric 99.4% and 98.5% | T11, F7 runs |
@@ -74,7 +74,7 @@ Open, each a row of `signoff/pending`:
   31.4 ps, setup at SS on one root clock gate enable by 17.9 ps, and the
   slew limit on 33 root scan enable pins. The root's registers came 28.5 ps
   before the tiles' at SS and 33.4 ps at FF: the root pad's allowance,
-  measured on F3 to F5, overshot for T11's shorter tree.
+  measured on F3 to F5, was too large for T11's shorter tree.
 - Flat timing of F7 on T11 misses cluster setup by 32.9 ps and root setup by
   27.1 ps at SS, for the same cause; every hold is met.
 

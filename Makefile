@@ -50,18 +50,32 @@ flow-ci: tile-check
 # Sign-off of both levels
 # Every level is built to GDS with its hand-off views, the sign-off command
 # judges each level, and the project's own checks run on the final layouts.
-# Every step runs after a failure too, and the target fails if any did.
+# Once the tile is final, its sign-off and own checks run beside the top's
+# layout; once the top is final, its sign-off, the hand-off views and the
+# checks across both levels run side by side, and the IR figures, which read
+# the sign-off runs, come last. Each group is one make, so that targets which
+# share a prerequisite build it once. Every step runs after a failure too,
+# and the target fails if any did.
 SIGNOFF_JOBS ?= 8
-OWN_CHECKS = gatecheck-tile gatecheck-fabric flat-timing clock-skew layout-figures ir-maps ir-budget view-difference mutant-proofs
+SIGNOFF_TILE_JOBS ?= 4
+TILE_OWN_CHECKS = gatecheck-tile layout-figures-tile mutant-proofs
+FABRIC_OWN_CHECKS = gatecheck-fabric flat-timing clock-skew layout-figures-fabric view-difference
+OWN_CHECKS = $(TILE_OWN_CHECKS) $(FABRIC_OWN_CHECKS) ir-maps ir-budget
 
+.PHONY: signoff-tile signoff-fabric
 signoff:
-	$(MAKE) tile-final tile-views fabric-final
+	$(MAKE) tile-final tile-views
 	status=0; \
-	$(MAKE) -j2 HANDOFF_THREADS=4 handoff || status=1; \
-	$(SIGNOFF) run signoff/rtr_tile.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	$(SIGNOFF) run signoff/rtr_fabric.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	$(MAKE) -k -j3 $(OWN_CHECKS) || status=1; \
+	$(MAKE) -k -j4 fabric-final signoff-tile $(TILE_OWN_CHECKS) || status=1; \
+	$(MAKE) -k -j3 HANDOFF_THREADS=4 signoff-fabric handoff $(FABRIC_OWN_CHECKS) || status=1; \
+	$(MAKE) -k ir-maps ir-budget || status=1; \
 	exit $$status
+
+signoff-tile:
+	$(SIGNOFF) run signoff/rtr_tile.toml -j $(SIGNOFF_TILE_JOBS) --record
+
+signoff-fabric:
+	$(SIGNOFF) run signoff/rtr_fabric.toml -j $(SIGNOFF_JOBS) --record
 
 # Pictures for the documents, generated from the flows' own pictures
 pictures: tile-picture fabric-place layout-pictures

@@ -76,13 +76,14 @@ $(FABRIC_BUILD)/reports/placement.png: $(FABRIC_BUILD)/stamps/placement_picture.
 	QT_QPA_PLATFORM=offscreen $(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/picture.log flow/rtr_fabric/picture.tcl
 
 # Clock tree, routing and final layout
-# The root's branch is padded to the routed tile's mean insertion, read from
-# the tile's final summary.
-$(eval $(call fabric_stamp,6_1_cts,$(FABRIC_BUILD)/5_place.odb flow/rtr_fabric/cts.tcl $(TILE_FINAL_SUMMARY) flow/common/parasitics.tcl $(FABRIC_SETUP) $(FABRIC_SDC)))
+# The root's branch leaves the trunk where the cluster ports' windows are
+# widest; the tile's final summary gives its mean insertion for the stage's
+# summary.
+$(eval $(call fabric_stamp,6_1_cts,$(FABRIC_BUILD)/5_place.odb flow/rtr_fabric/cts.tcl flow/rtr_fabric/port_windows.tcl $(TILE_FINAL_SUMMARY) flow/common/parasitics.tcl $(FABRIC_SETUP) $(FABRIC_SDC)))
 $(FABRIC_BUILD)/6_1_cts.odb: $(FABRIC_BUILD)/stamps/6_1_cts.sha256
 	TILE_BUILD=$(dir $(TILE_FINAL_SUMMARY)).. $(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/6_1_cts.log flow/rtr_fabric/cts.tcl > /dev/null
 
-$(eval $(call fabric_stamp,6_2_route,$(FABRIC_BUILD)/6_1_cts.odb flow/rtr_fabric/route.tcl flow/common/parasitics.tcl $(FABRIC_SETUP) $(FABRIC_SDC)))
+$(eval $(call fabric_stamp,6_2_route,$(FABRIC_BUILD)/6_1_cts.odb flow/rtr_fabric/route.tcl flow/rtr_fabric/port_windows.tcl flow/common/parasitics.tcl $(FABRIC_SETUP) $(FABRIC_SDC)))
 $(FABRIC_BUILD)/6_2_route.odb: $(FABRIC_BUILD)/stamps/6_2_route.sha256
 	$(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/6_2_route.log flow/rtr_fabric/route.tcl > /dev/null
 	@cat $(FABRIC_BUILD)/reports/6_2_route_summary.txt

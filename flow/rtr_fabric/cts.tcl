@@ -154,7 +154,7 @@ estimate_parasitics -placement
 
 # Measure the arrival at the tiles' registers
 # A tile's registers sit the tile's own mean insertion after its clk pin, as
-# the routed tile reports it.
+# the routed tile reports it. The stage's summary gives it beside the root's.
 set summary [exec cat $::env(TILE_BUILD)/reports/6_final_summary.txt]
 if {![regexp {mean clock insertion SS ([0-9.]+) ps, FF ([0-9.]+) ps} $summary -> tile_ss tile_ff]} {
   error "cts: the tile's final summary gives no mean insertion"
@@ -172,49 +172,117 @@ proc tile_arrival {tile_pins tile_insertion corner} {
   expr {$total / [llength $tile_pins] + [dict get $tile_insertion $corner]}
 }
 
-# Pad the root's branch to the tiles
-# Once routed, the root's registers ran 43 ps later against the tiles' at SS
-# than this estimate showed (run F3, flat timing), so the aim allows for
-# that. The cluster ports' budgets count from the root's registers, and the
-# root is aimed 16 ps after the tiles at SS, which leaves it about level with
-# them at FF, because the SLVT pads change less from FF to SS than the tiles'
-# tree does. Whole pads go in between the trunk and the root's tree until
-# the root is within half a pad of the aim, and then pads are swapped to
-# LVT, about 4 ps each at SS, until it is within 2 ps.
-set root_late_allowance 43.0
-set root_lag_ss 16.0
-set half_pad 13.0
-set slow_pad [$db findMaster BUFx4_ASAP7_75t_L]
+# Measure the windows of the ports that count from the root
 set ::clock_tree_built 1
-set pads 0
-set pad_net $root_tap
+source flow/rtr_fabric/port_windows.tcl
+
+# Choose where the root's branch leaves the trunk, and its pads
+# The root's registers are the budgets' reference, and a reference whose
+# clock leaves the trunk at its first buffer shares nothing with the tiles'
+# clocks: on-chip variation then takes 5% of the whole trunk from every
+# window, and the routed trunk's wires shift the tiles against the root
+# (F7: the root 28.5 ps before the tiles at SS, 33.4 ps at FF, and the
+# cluster inputs' window at SS and FF 13 ps short whatever the pads). A
+# branch that leaves the trunk further on shares the trunk with the tiles up
+# to that point. For each trunk buffer in turn, SLVT pads go in between it and
+# the root's tree, about 21 ps at SS and 13 ps at FF each, and the count is
+# the one that gives the best least slack of the windows above. Taps further
+# on are not tried once a tap with no pad already puts the root late, with
+# more hold than setup on the cluster inputs. The chain of pads stands next
+# to the root's tree, and the tap's net reaches it along the channel.
+set max_pads 12
 set root_driver [$block findInst clkroot_0]
-while 1 {
-  set target [tile_arrival $tile_pins $tile_insertion SS]
-  set aim [expr {$target - $root_late_allowance + $root_lag_ss}]
-  set root [mean_clock_arrival clk SS]
-  puts [format "cts: %d pad buffers, root %.1f ps, aim %.1f ps, tiles %.1f ps at SS" $pads $root $aim $target]
-  if {$root >= $aim - $half_pad || $pads >= 40} break
-  lassign [$root_driver getLocation] x y
-  set pad_net [add_buffer clkpad_$pads $pad_buffer [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + 2 * [ord::microns_to_dbu $row_height]}]] $pad_net]
+lassign [$root_driver getLocation] root_x root_y
+set pad_x [ord::dbu_to_microns $root_x]
+set pad_y [expr {[ord::dbu_to_microns $root_y] + 2 * $row_height}]
+set chain_in [odb::dbNet_create $block clkpad_in]
+$chain_in setSigType CLOCK
+set chain {}
+set net $chain_in
+for {set index 0} {$index < $max_pads} {incr index} {
+  set net [add_buffer clkpad_$index $pad_buffer $pad_x $pad_y $net]
+  lappend chain $net
+}
+detailed_placement
+set pad_input [[$block findInst clkpad_0] findITerm A]
+proc feed_root {tap_net pads} {
+  global root_driver chain pad_input
+  $pad_input disconnect
+  $pad_input connect $tap_net
   [$root_driver findITerm A] disconnect
-  [$root_driver findITerm A] connect $pad_net
-  incr pads
-  detailed_placement
-  estimate_parasitics -placement
+  if {$pads == 0} {
+    [$root_driver findITerm A] connect $tap_net
+  } else {
+    [$root_driver findITerm A] connect [lindex $chain [expr {$pads - 1}]]
+  }
 }
-set swapped 0
-while {$root < $aim - 2.0 && $swapped < $pads} {
-  [$block findInst clkpad_$swapped] swapMaster $slow_pad
-  incr swapped
-  estimate_parasitics -placement
-  set root [mean_clock_arrival clk SS]
-  puts [format "cts: %d pads in LVT, root %.1f ps, aim %.1f ps at SS" $swapped $root $aim]
+set best {}
+set best_score -1e9
+for {set stage 0} {$stage <= $trunk_stages} {incr stage} {
+  set tap clktrunk_$stage
+  set tap_net [[[$block findInst $tap] findITerm Y] getNet]
+  set tried {}
+  set pads 0
+  while {$pads <= $max_pads && ![dict exists $tried $pads]} {
+    feed_root $tap_net $pads
+    set found [windows placement]
+    dict set tried $pads $found
+    set score [window_score $found]
+    puts [format "cts: root from %s with %d pads: %s" $tap $pads [window_text $found]]
+    if {$score > $best_score} {
+      set best_score $score
+      set best [list $tap $pads $found]
+    }
+    # Step to the pad count that levels the cluster inputs' setup and hold,
+    # from the slopes measured so far, or one pad on
+    set setup [dict get $found input_setup]
+    set hold [dict get $found input_hold]
+    if {$hold >= $setup} break
+    set step 1
+    if {[dict size $tried] >= 2} {
+      lassign [lsort -integer [dict keys $tried]] first
+      set first_found [dict get $tried $first]
+      set slope [expr {(([dict get $first_found input_setup] - $setup) + ($hold - [dict get $first_found input_hold])) / double($pads - $first)}]
+      if {$slope > 1.0} {
+        set step [expr {max(1, int(round(($setup - $hold) / $slope)))}]
+      }
+    }
+    set pads [expr {$pads + $step}]
+  }
+  # A step past the level point leaves the count before it to be measured
+  set last [lindex [lsort -integer [dict keys $tried]] end]
+  set before [expr {$last - 1}]
+  if {$before >= 0 && ![dict exists $tried $before]} {
+    feed_root $tap_net $before
+    set found [windows placement]
+    dict set tried $before $found
+    puts [format "cts: root from %s with %d pads: %s" $tap $before [window_text $found]]
+    if {[window_score $found] > $best_score} {
+      set best_score [window_score $found]
+      set best [list $tap $before $found]
+    }
+  }
+  if {[dict exists $tried 0] && [dict get $tried 0 input_hold] >= [dict get $tried 0 input_setup]} break
 }
-if {$pads >= 40} {
-  error "cts: 40 pad buffers do not bring the root to the tiles"
+if {![llength $best]} {
+  error "cts: no tap for the root's branch was measured"
 }
+lassign $best tap pads found
+puts [format "cts: root from %s with %d pads: %s" $tap $pads [window_text $found]]
+feed_root [[[$block findInst $tap] findITerm Y] getNet] $pads
+
+# Drop the pads that are not used
+for {set index [expr {$max_pads - 1}]} {$index >= $pads} {incr index -1} {
+  set inst [$block findInst clkpad_$index]
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+odb::dbNet_destroy $chain_in
+detailed_placement
 global_connect
+set windows_found [windows placement]
+puts "cts: windows with the pads in place: [window_text $windows_found]"
 
 # Read the constraints against the built tree
 read_constraints constraints/rtr_fabric_flow.sdc
@@ -242,7 +310,8 @@ foreach corner {SS FF} {
   puts $report [format "%s: tiles' registers %.1f ps, root's mean %.1f ps" $corner \
     [tile_arrival $tile_pins $tile_insertion $corner] [mean_clock_arrival clk $corner]]
 }
-puts $report "pad buffers on the root branch: $pads, $swapped of them LVT"
+puts $report "root branch from $tap with $pads pad buffers"
+puts $report "windows before repair: [window_text $windows_found]"
 puts $report [format "SS setup WNS %.1f ps, TNS %.1f ps; FF hold WNS %.1f ps" \
   [sta::worst_slack -corner SS -max] [sta::total_negative_slack -corner SS -max] [sta::worst_slack -corner FF -min]]
 puts $report "run time [expr {[clock seconds] - $started}] s"

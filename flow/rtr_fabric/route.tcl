@@ -21,24 +21,30 @@ estimate_parasitics -global_routing
 puts "route: after global routing"
 report_worst_slack -max
 report_worst_slack -min
+source flow/rtr_fabric/port_windows.tcl
+puts "route: windows after global routing: [window_text [windows global_routing]]"
 
 # Repair with global route parasitics
 # Slew is repaired to 15% inside the limit, because the extracted wires gave
 # the root's scan enable branch up to 7% more slew than these estimates (run F3).
+# The repair runs outside incremental global routing, whose usage count
+# underflowed during the setup repair of two trials (F8: GRT-0228, usage
+# 65535 on one edge), and the top is routed globally again from the repaired
+# placement, which takes seconds.
 puts "route: repairing design and timing"
-global_route -start_incremental
 repair_design -slew_margin 15
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/6_2_congestion_repair.rpt
+global_route -congestion_iterations 100 -congestion_report_file $reports/6_2_congestion_repair.rpt -verbose
 estimate_parasitics -global_routing
 global_connect
 check_supplies
 puts "route: after repair"
 report_worst_slack -max
 report_worst_slack -min
+puts "route: windows after repair: [window_text [windows global_routing]]"
 
 # Skip antenna repair
 # The ASAP7 technology and cell LEFs carry no antenna rules, so there is

@@ -59,8 +59,17 @@ set cleared [remove_signal_wires]
 puts "trim: removed the wires of $cleared nets"
 
 # Route again
+# The new global routes differ from the route stage's, and once extracted
+# they gave 33 of the root's scan enable pins 385 ps of slew against 320
+# (F7), so slew is repaired on them as in the route stage, and the repaired
+# placement routed globally again.
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $reports/6_4_trim_congestion.rpt -verbose
+estimate_parasitics -global_routing
+repair_design -slew_margin 15
+detailed_placement
+check_placement -verbose
+global_route -congestion_iterations 100 -congestion_report_file $reports/6_4_trim_congestion_repair.rpt -verbose
 global_connect
 check_supplies
 detailed_route -output_drc $reports/6_4_trim_drc.rpt -drc_report_iter_step 10 -verbose 1

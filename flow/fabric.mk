@@ -111,7 +111,14 @@ $(FABRIC_BUILD)/6_4_trim.odb: $(FABRIC_BUILD)/stamps/6_4_trim.sha256
 	  $(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/6_4_trim.log flow/rtr_fabric/trim.tcl > /dev/null
 	@cat $(FABRIC_BUILD)/reports/6_4_trim_summary.txt
 
-$(eval $(call fabric_stamp,6_final,$(FABRIC_BUILD)/6_4_trim.odb flow/rtr_fabric/finish.tcl flow/common/stream.tcl $(TILE_FINAL_GDS) $(FABRIC_SETUP)))
+# Repair on extracted parasitics, and the second routing
+$(eval $(call fabric_stamp,6_5_eco,$(FABRIC_BUILD)/6_4_trim.odb flow/rtr_fabric/eco.tcl flow/rtr_fabric/clock_arrivals.tcl \
+  flow/common/routing.tcl flow/common/parasitics.tcl $(FABRIC_SETUP) $(FABRIC_SDC)))
+$(FABRIC_BUILD)/6_5_eco.odb: $(FABRIC_BUILD)/stamps/6_5_eco.sha256
+	$(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/6_5_eco.log flow/rtr_fabric/eco.tcl > /dev/null
+	@cat $(FABRIC_BUILD)/reports/6_5_eco_summary.txt
+
+$(eval $(call fabric_stamp,6_final,$(FABRIC_BUILD)/6_5_eco.odb flow/rtr_fabric/finish.tcl flow/rtr_fabric/clock_arrivals.tcl flow/common/stream.tcl $(TILE_FINAL_GDS) $(FABRIC_SETUP)))
 $(FABRIC_BUILD)/6_final.gds: $(FABRIC_BUILD)/stamps/6_final.sha256
 	TILE_GDS=$(TILE_FINAL_GDS) $(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/6_final.log flow/rtr_fabric/finish.tcl > /dev/null
 	@cat $(FABRIC_BUILD)/reports/6_final_summary.txt

@@ -2,7 +2,7 @@
 
 source flow/rtr_fabric/load.tcl
 source flow/common/stream.tcl
-read_db $build/6_4_trim.odb
+read_db $build/6_5_eco.odb
 set started [clock seconds]
 set reports $build/reports
 set block [ord::get_db_block]
@@ -76,6 +76,8 @@ puts $summary [format "SS setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps" \
   [sta::worst_slack -corner SS -max] [sta::total_negative_slack -corner SS -max] [sta::worst_slack -corner SS -min]]
 puts $summary [format "FF hold WNS %.1f ps, TNS %.1f ps" \
   [sta::worst_slack -corner FF -min] [sta::total_negative_slack -corner FF -min]]
+source flow/rtr_fabric/clock_arrivals.tcl
+puts $summary "clock arrivals: [clock_arrivals]"
 puts $summary "run time [expr {[clock seconds] - $started}] s"
 close $summary
 puts [exec cat $reports/6_final_summary.txt]

@@ -1,0 +1,116 @@
+# Fabric repair on extracted parasitics
+
+source flow/rtr_fabric/load.tcl
+read_db $build/6_4_trim.odb
+set_dont_use $dont_use_cells
+set started [clock seconds]
+set reports $build/reports
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_constraints constraints/rtr_fabric_flow.sdc
+source flow/common/parasitics.tcl
+set_propagated_clock [all_clocks]
+set_fabric_routing_layers
+
+# Extract the routed layout
+# The route stage repairs on global routing's estimates, and on F9 the
+# routed clock came out 37 ps sooner at the root's registers and 11 to 33 ps
+# sooner at the tiles' clk pins, the east columns most. That left 320 hold
+# misses at FF on the west tiles' cluster and scan inputs (up to 16.1 ps), a
+# 7.3 ps setup miss from a tile into a root clock gate's enable, and 30 root
+# scan enable pins over the slew limit. Repairs here see the routed clock.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_5_eco_input.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/6_5_eco_input.spef
+}
+puts "eco: before the repairs"
+report_worst_slack -max
+report_worst_slack -min
+source flow/rtr_fabric/clock_arrivals.tcl
+set arrivals_before [clock_arrivals]
+
+# Record every cell's master, place and nets
+proc cell_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  list [[$inst getMaster] getName] {*}[$inst getLocation] $nets
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_state $inst]
+}
+
+# Repair slew, then setup by sizing, then hold
+# Setup repair only sizes and swaps cells, because its buffering needs
+# global routes that a routed database read from disk lacks (RSZ-0074). The
+# margins cover the second routing below, which routes every signal net
+# again from the same placement.
+repair_design -slew_margin 15
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+repair_timing -hold -hold_margin 5
+puts "eco: after the repairs"
+report_worst_slack -max
+report_worst_slack -min
+
+# Find the new, resized and moved cells
+set changed {}
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed $inst
+    incr added
+  } elseif {[dict get $before $name] ne [cell_state $inst]} {
+    lappend changed $inst
+  }
+}
+puts "eco: [llength $changed] cells changed, $added of them new"
+
+# Legalize with the unchanged cells locked
+# Only the changed cells may move, so that the rest of the placement holds.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+foreach inst $changed {
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+check_placement -verbose
+
+# Remove every wire and route again
+# Incremental global routing stops on this database (GRT-0703), so the top
+# is routed again from its placement with the route stage's settings, as the
+# trim stage does. The clock nets are routed again too, from global routes of
+# a placement that differs only by the repairs; the final stage's summary
+# gives the clock's arrivals to compare with those above.
+source flow/common/routing.tcl
+set cleared [remove_signal_wires]
+puts "eco: removed the wires of $cleared nets"
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $reports/6_5_eco_congestion.rpt -verbose
+global_connect
+check_supplies
+detailed_route -output_drc $reports/6_5_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+set markers 0
+if {[file exists $reports/6_5_eco_drc.rpt]} {
+  set markers [regexp -all -line {^violation type} [exec cat $reports/6_5_eco_drc.rpt]]
+}
+
+write_db $build/6_5_eco.odb
+set summary [open $reports/6_5_eco_summary.txt w]
+puts $summary "cells changed [llength $changed], $added of them new; all $cleared signal nets routed again"
+puts $summary "clock arrivals before the repairs: $arrivals_before"
+puts $summary "DRC markers $markers after detailed routing"
+puts $summary "run time [expr {[clock seconds] - $started}] s"
+close $summary
+puts [exec cat $reports/6_5_eco_summary.txt]
+puts "eco: wrote $build/6_5_eco.odb"

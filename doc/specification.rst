@@ -361,10 +361,9 @@ Clock tree
 The clock enters at the middle of the west edge and runs along the channel
 between the rows to the centre of the fabric, where it splits into branches of
 equal length to the eight tiles' ``clk`` pins, which all sit on that channel.
-The root's branch is padded to the tiles' insertion delay, taken from the
-routed tile's views, so that the root's AXI registers and the tiles' port
-registers share one mean arrival. Inside a tile the tree starts at the middle
-of the inner edge.
+The root's branch leaves the trunk at one of its buffers and runs back
+along the channel to the root column (see below). Inside a tile the tree
+starts at the middle of the inner edge.
 
 The tile's gates each drive 128 to 248 registers in the RTL. The flow gives
 every group of up to 16 of them a clone of the gate (ICGx4), placed at the
@@ -376,18 +375,38 @@ insertion on each path that enters or leaves the tile, so the shorter tree
 also narrows the spread between SS and FF on the local port.
 
 The root's own tree is built first from the port, so that its clock gates'
-branches are balanced against its other registers, and the trunk's first
-buffer is then put ahead of it. Each tile's reset register stands in the root
+branches are balanced against its other registers, and its first buffer is
+then fed from the trunk. Each tile's reset register stands in the root
 column beside the clock entry, not next to its tile, so the root's tree never
 reaches across the die. The reset wire to a tile has most of the cycle, since
-the tile's ``rst_n`` budget is 600 ps. The pad is a chain of BUFx4 set on
-placement estimates. Routed, the root's registers came out 42 ps after the
-tiles' at SS, within the skew limit but enough to cost hold on the row links
-in flat timing, so the pad should be set on routed parasitics. The flow
-instead carries an allowance for that shift from run to run, and with T11's
-shorter tree it failed: F7's root came 28.5 ps before the tiles at SS and
-33.4 ps before at FF in flat timing, where F5's had come 0.6 and 11.1 ps
-before.
+the tile's ``rst_n`` budget is 600 ps.
+
+The root's registers are the reference of every port budget in the top's
+sign-off, which times a tile by its view: the cluster inputs' hold at FF and
+setup at SS, the cluster outputs', and the paths between the root and the
+tiles all depend on where the root's clock sits against the tiles'. Up to F7
+the root's branch left the trunk at its first buffer, next to the port, and
+was padded with BUFx4 to the tiles' insertion delay. Such a reference shares
+no clock path with the tiles, so on-chip variation takes 5% of the whole
+trunk, early against late, from every window, and the trunk's routed wires
+move the tiles against the root: on F7 the cluster inputs' setup at SS plus
+hold at FF was -3 ps at the worst port, so that no pad could meet both. The
+clock tree stage now measures those windows (the worst slack of each group,
+on placement estimates) with the root's branch fed from each trunk buffer in
+turn and with 0 to 12 SLVT pads, and keeps the best. On F9's placement it
+chose the trunk's fourth buffer, ``clktrunk_3``, with no pad; the cluster
+inputs' setup plus hold then came to 34 to 35 ps at every tile in the top's
+sign-off timing, since the shared trunk earns its reconvergence credit.
+
+Routed and extracted, F9's clock came 37 ps sooner at the root's registers
+and 11 to 33 ps sooner at the tiles' ``clk`` pins than on global routing's
+estimates, the east columns most, so the west tiles' cluster inputs missed
+hold at FF by up to 11 ps while the east tiles' kept 20 ps of setup. The
+last stage before filling therefore repairs on extracted parasitics (slew,
+setup by sizing, hold with a 5 ps margin) and routes the top again. The
+branches to the columns are equal in buffers and length but not in routed
+delay; balancing them after routing, rather than by hold buffers on the west
+tiles' inputs, is left open.
 
 Power
 -----

@@ -88,6 +88,13 @@ $(FABRIC_BUILD)/6_2_route.odb: $(FABRIC_BUILD)/stamps/6_2_route.sha256
 	$(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/6_2_route.log flow/rtr_fabric/route.tcl > /dev/null
 	@cat $(FABRIC_BUILD)/reports/6_2_route_summary.txt
 
+# Repair on extracted parasitics, and the second routing
+$(eval $(call fabric_stamp,6_3_eco,$(FABRIC_BUILD)/6_2_route.odb flow/rtr_fabric/eco.tcl flow/rtr_fabric/clock_arrivals.tcl \
+  flow/common/routing.tcl flow/common/parasitics.tcl $(FABRIC_SETUP) $(FABRIC_SDC)))
+$(FABRIC_BUILD)/6_3_eco.odb: $(FABRIC_BUILD)/stamps/6_3_eco.sha256
+	$(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/6_3_eco.log flow/rtr_fabric/eco.tcl > /dev/null
+	@cat $(FABRIC_BUILD)/reports/6_3_eco_summary.txt
+
 # Cluster input plan and its ECO
 # The flow's two-corner repair adds hold buffers on the cluster inputs that
 # the single-corner reports of the routed top show to be spare. The plan
@@ -95,30 +102,23 @@ $(FABRIC_BUILD)/6_2_route.odb: $(FABRIC_BUILD)/stamps/6_2_route.sha256
 # input to SLVT. It also slows the top's own registers that launch a hold
 # miss at FF, which that repair reads as met. The ECO routes the top again.
 FABRIC_WINDOW := $(FABRIC_BUILD)/window
-$(eval $(call fabric_stamp,6_4_plan,$(FABRIC_BUILD)/6_2_route.odb flow/rtr_fabric/window.sh flow/rtr_fabric/window.tcl \
+$(eval $(call fabric_stamp,6_4_plan,$(FABRIC_BUILD)/6_3_eco.odb flow/rtr_fabric/window.sh flow/rtr_fabric/window.tcl \
   flow/rtr_fabric/window_plan.py flow/rtr_tile/window_extract.tcl $(FABRIC_SDC) constraints/rtr_fabric_shift.sdc \
   $(FABRIC_TILE_VIEWS) flow/common/platform.tcl))
 $(FABRIC_WINDOW)/edits.tcl: $(FABRIC_BUILD)/stamps/6_4_plan.sha256
 	mkdir -p $(FABRIC_BUILD)/logs
-	TILE_ABSTRACT=$(TILE_ABSTRACT) THREADS=$(FABRIC_THREADS) flow/rtr_fabric/window.sh $(FABRIC_BUILD)/6_2_route.odb $(FABRIC_WINDOW) \
+	TILE_ABSTRACT=$(TILE_ABSTRACT) THREADS=$(FABRIC_THREADS) flow/rtr_fabric/window.sh $(FABRIC_BUILD)/6_3_eco.odb $(FABRIC_WINDOW) \
 	  > $(FABRIC_BUILD)/logs/6_4_plan.log 2>&1 || { tail -20 $(FABRIC_BUILD)/logs/6_4_plan.log; exit 1; }
 	@grep "^window_plan:" $(FABRIC_BUILD)/logs/6_4_plan.log
 
-$(eval $(call fabric_stamp,6_4_trim,$(FABRIC_WINDOW)/edits.tcl $(FABRIC_BUILD)/6_2_route.odb flow/rtr_fabric/trim.tcl flow/common/routing.tcl \
+$(eval $(call fabric_stamp,6_4_trim,$(FABRIC_WINDOW)/edits.tcl $(FABRIC_BUILD)/6_3_eco.odb flow/rtr_fabric/trim.tcl flow/common/routing.tcl \
   flow/common/parasitics.tcl $(FABRIC_SETUP) $(FABRIC_SDC)))
 $(FABRIC_BUILD)/6_4_trim.odb: $(FABRIC_BUILD)/stamps/6_4_trim.sha256
-	TRIM_SOURCE=$(FABRIC_BUILD)/6_2_route.odb TRIM_TARGET=$@ TRIM_EDITS=$(FABRIC_WINDOW)/edits.tcl \
+	TRIM_SOURCE=$(FABRIC_BUILD)/6_3_eco.odb TRIM_TARGET=$@ TRIM_EDITS=$(FABRIC_WINDOW)/edits.tcl \
 	  $(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/6_4_trim.log flow/rtr_fabric/trim.tcl > /dev/null
 	@cat $(FABRIC_BUILD)/reports/6_4_trim_summary.txt
 
-# Repair on extracted parasitics, and the second routing
-$(eval $(call fabric_stamp,6_5_eco,$(FABRIC_BUILD)/6_4_trim.odb flow/rtr_fabric/eco.tcl flow/rtr_fabric/clock_arrivals.tcl \
-  flow/common/routing.tcl flow/common/parasitics.tcl $(FABRIC_SETUP) $(FABRIC_SDC)))
-$(FABRIC_BUILD)/6_5_eco.odb: $(FABRIC_BUILD)/stamps/6_5_eco.sha256
-	$(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/6_5_eco.log flow/rtr_fabric/eco.tcl > /dev/null
-	@cat $(FABRIC_BUILD)/reports/6_5_eco_summary.txt
-
-$(eval $(call fabric_stamp,6_final,$(FABRIC_BUILD)/6_5_eco.odb flow/rtr_fabric/finish.tcl flow/rtr_fabric/clock_arrivals.tcl flow/common/stream.tcl $(TILE_FINAL_GDS) $(FABRIC_SETUP)))
+$(eval $(call fabric_stamp,6_final,$(FABRIC_BUILD)/6_4_trim.odb flow/rtr_fabric/finish.tcl flow/rtr_fabric/clock_arrivals.tcl flow/common/stream.tcl $(TILE_FINAL_GDS) $(FABRIC_SETUP)))
 $(FABRIC_BUILD)/6_final.gds: $(FABRIC_BUILD)/stamps/6_final.sha256
 	TILE_GDS=$(TILE_FINAL_GDS) $(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/6_final.log flow/rtr_fabric/finish.tcl > /dev/null
 	@cat $(FABRIC_BUILD)/reports/6_final_summary.txt

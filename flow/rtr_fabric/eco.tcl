@@ -1,7 +1,7 @@
 # Fabric repair on extracted parasitics
 
 source flow/rtr_fabric/load.tcl
-read_db $build/6_4_trim.odb
+read_db $build/6_2_route.odb
 set_dont_use $dont_use_cells
 set started [clock seconds]
 set reports $build/reports
@@ -22,9 +22,9 @@ set_fabric_routing_layers
 # scan enable pins over the slew limit. Repairs here see the routed clock.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/6_5_eco_input.spef
+write_spef $build/6_3_eco_input.spef
 foreach corner {SS FF} {
-  read_spef -corner $corner $build/6_5_eco_input.spef
+  read_spef -corner $corner $build/6_3_eco_input.spef
 }
 puts "eco: before the repairs"
 report_worst_slack -max
@@ -89,28 +89,33 @@ check_placement -verbose
 # Remove every wire and route again
 # Incremental global routing stops on this database (GRT-0703), so the top
 # is routed again from its placement with the route stage's settings, as the
-# trim stage does. The clock nets are routed again too, from global routes of
+# trim stage does. The hold buffers come in whole steps of about 11 ps at FF
+# and 19 ps at SS, so a port short by a little more than one step gets two;
+# the cluster input plan and the trim stage after this one take out those
+# that its single-corner reports show to be spare (F10, with this stage last:
+# 28 west cluster inputs 3.6 ps short of setup at SS with 15 to 21 ps of
+# hold at FF). The clock nets are routed again too, from global routes of
 # a placement that differs only by the repairs; the final stage's summary
 # gives the clock's arrivals to compare with those above.
 source flow/common/routing.tcl
 set cleared [remove_signal_wires]
 puts "eco: removed the wires of $cleared nets"
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $reports/6_5_eco_congestion.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $reports/6_3_eco_congestion.rpt -verbose
 global_connect
 check_supplies
-detailed_route -output_drc $reports/6_5_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $reports/6_3_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
 set markers 0
-if {[file exists $reports/6_5_eco_drc.rpt]} {
-  set markers [regexp -all -line {^violation type} [exec cat $reports/6_5_eco_drc.rpt]]
+if {[file exists $reports/6_3_eco_drc.rpt]} {
+  set markers [regexp -all -line {^violation type} [exec cat $reports/6_3_eco_drc.rpt]]
 }
 
-write_db $build/6_5_eco.odb
-set summary [open $reports/6_5_eco_summary.txt w]
+write_db $build/6_3_eco.odb
+set summary [open $reports/6_3_eco_summary.txt w]
 puts $summary "cells changed [llength $changed], $added of them new; all $cleared signal nets routed again"
 puts $summary "clock arrivals before the repairs: $arrivals_before"
 puts $summary "DRC markers $markers after detailed routing"
 puts $summary "run time [expr {[clock seconds] - $started}] s"
 close $summary
-puts [exec cat $reports/6_5_eco_summary.txt]
-puts "eco: wrote $build/6_5_eco.odb"
+puts [exec cat $reports/6_3_eco_summary.txt]
+puts "eco: wrote $build/6_3_eco.odb"

@@ -2,7 +2,7 @@
 
 source flow/rtr_fabric/load.tcl
 source flow/common/stream.tcl
-read_db $build/6_5_eco.odb
+read_db $build/6_4_trim.odb
 set started [clock seconds]
 set reports $build/reports
 set block [ord::get_db_block]

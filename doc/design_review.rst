@@ -90,13 +90,19 @@ Serious findings
        column 0 and column 3 at SS, and the root's registers at the entry sit
        far ahead of the tiles' port registers.
      - The trunk runs to the fabric's centre and splits into equal branches
-       to the eight tiles' ``clk`` pins, and the root's branch is padded to
-       the tiles' insertion delay.
+       to the eight tiles' ``clk`` pins. The root's branch leaves the trunk
+       at the buffer, and with the pads, that give the cluster ports'
+       windows the most slack (up to F7 it left at the first buffer and was
+       padded to the tiles' insertion delay).
      - The project's skew script across the hierarchy at every corner; the
-       top's ``clocks`` check.
-     - Flat skew 72.3 ps at SS and 49.5 ps at FF; the root's registers are
-       0.6 ps before the tiles' at SS and 11.1 ps before them at FF. The top's
-       ``clocks`` check passes (F5).
+       top's ``clocks`` check; the cluster windows by tile
+       (``scripts/cluster_windows.py``).
+     - F11: flat skew 80.9 ps at SS and 45.5 ps at FF, neighbours within
+       15.8 ps; the root's registers 8.2 ps before the tiles' at SS and
+       0.8 ps after them at FF. The root's branch leaves at ``clktrunk_3``
+       with no pad, and the cluster inputs' setup at SS plus hold at FF is
+       at least 23.7 ps on every tile (F7: -2.8 ps). The top's ``clocks``
+       check passes.
    * - DR7
      - With 300 ps in and 650 ps out, the mesh link kept 88 ps for wire, skew
        and OCV, below the 100 ps skew allowed, and with no hold budget the

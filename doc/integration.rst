@@ -9,8 +9,10 @@ functional mode and 10 ns in scan shift mode, and it has one synchronous reset,
 and the tile. The specification (Bataan-RTR specification) derives the sizes
 and budgets used here.
 
-Every figure below names the run that made it. T11 is the routed tile and F7
-the routed top built on it. T8 and F5 are the pair before them, and their
+Every figure below names the run that made it. T11 is the routed tile and F11
+the routed top built on it. F11 keeps F7's floorplan, pins, power grid and
+bumps (the stages before the clock tree did not change), so the figures of
+those that name F7 hold for F11. T8 and F5 are an earlier pair, and their
 figures stay only where the new pair has not been measured, as the text says.
 "Flat" means the project's flat timing of a top with the tile's netlist and
 parasitics in every tile (``make flat-timing clock-skew``).
@@ -92,42 +94,41 @@ Clock
 -----
 
 ``clk`` enters on the west edge halfway up (M4, y 86.940 um). The SDC drives
-it from a ``BUFx4_ASAP7_75t_R``, which gives 19.7 ps of slew at the pin at SS
-and 10.1 ps at FF (flat timing of F7), so you should drive it at least as
+it from a ``BUFx4_ASAP7_75t_R``, which gives 19.7 ps of slew at the pin at
+SS and 9.3 ps at FF (sign-off of F11), so you should drive it at least as
 strongly. Inside the block a trunk runs along the channel between the rows to
-the centre and splits into branches to the eight tiles. The root's branch is
-padded to the tiles' insertion delay, but on F7 the pad falls short (see
-`Open items`_).
+the centre and splits into branches to the eight tiles. The root's branch
+leaves the trunk at its fourth buffer, ``clktrunk_3``, and runs back along
+the channel to the root column, so that the root's registers, which the port
+budgets count from, share most of the trunk with the tiles.
 
 The insertion delay from ``clk`` to the registers was measured by flat timing
-of F7 on T11 (``build/flat/skew_*.txt``). The SS figures are the latest
-arrivals and the FF figures the earliest, as setup and hold use them. Scan
-shift mode uses the same tree and gives the same figures.
+of F11 on T11 (``make clock-skew``, ``build/flat/skew_*.txt``). The SS figures
+are the latest arrivals and the FF figures the earliest, as setup and hold
+use them. Scan shift mode uses the same tree and gives the same figures.
 
 ========================== ========== ==========
 arrival at the registers   SS (ps)    FF (ps)
 ========================== ========== ==========
-earliest                   462.4      245.5
-mean of the root           478.2      252.1
-mean of the tiles          506.6      285.5
-latest                     543.4      309.9
-skew                       81.0       64.4
+earliest                   470.0      266.3
+mean of the root           505.9      288.2
+mean of the tiles          514.2      287.4
+latest                     550.9      311.8
+skew                       80.9       45.5
 ========================== ========== ==========
 
-Neighbouring tiles are within 15.9 ps of each other at SS and 12.1 ps at FF,
+Neighbouring tiles are within 15.8 ps of each other at SS and 12.1 ps at FF,
 against 40 ps, and the global skew is within the specification's 100 ps at
-both corners. The root's registers arrive 28.5 ps before the tiles' at SS and
-33.4 ps before at FF. On F5 with T8 the same offsets were 0.6 ps and 11.1 ps.
+both corners. The root's registers arrive 8.2 ps before the tiles' at SS and
+0.8 ps after them at FF (F7: 28.5 and 33.4 ps before).
 
 The port budgets below count from the mean arrival, so your tree must bring
 the edge to the cluster and global buffer registers that face the fabric at
-the fabric's mean arrival. The cluster ports are registered in the tiles and
-the root port in the root, so on F7 the two sides see edges about 30 ps
-apart. Treat the ``clk`` pin as a sink with an insertion delay of its own of
-about 505 ps at SS and 285 ps at FF, which is where flat timing of F7 finds
-the mean of all registers. Note that a tree on your side that matches this
-delay at SS need not match it at FF, and the remainder then falls into your
-skew budget.
+the fabric's mean arrival. Treat the ``clk`` pin as a sink with an insertion
+delay of its own of about 513 ps at SS and 287 ps at FF, which is where flat
+timing of F11 finds the mean of all registers. Note that a tree on your side
+that matches this delay at SS need not match it at FF, and the remainder
+then falls into your skew budget.
 
 Port budgets
 ------------
@@ -164,16 +165,13 @@ arrival of the edge that launches it.
 Which registers make the mean depends on how the fabric is timed. In the top's
 own sign-off the tiles are Liberty cells, whose registers the helper does not
 see, so the mean is the root's (reference pin
-``u_root.u_merge.carry_sums[428]_reg/CLK`` at SS and
-``u_root.u_merge.gen_resolve[3].carry_lane[25]_reg/CLK`` at FF in F7's
-sign-off). Flat, the mean is over every register, and the reference is a tile
-register at both corners (``u_tile_r1c2/u_vert_buffer.g_slot[1].data[50]_reg``
-at SS and ``u_tile_r0c2/u_vert_buffer.g_slot[2].data[62]_reg`` at FF, F7 on
-T11). Because the root's registers arrive about 30 ps before the tiles' on F7
-(see `Clock`_), the top's sign-off counts the budgets from an earlier edge
-than flat timing does. Hold at FF of a cluster input is therefore tighter in
-the top's sign-off, and setup at SS tighter in flat timing (see `Open
-items`_).
+``u_root.u_merge.carry_sums[484]_reg/CLK`` at SS and
+``u_root.u_merge.gen_entry[3].save_q[17]_reg/CLK`` at FF in F11's sign-off).
+Flat, the mean is over every register, of which 94% are the tiles'. On F11
+the root's registers arrive 8.2 ps before the tiles' at SS and 0.8 ps after
+them at FF (see `Clock`_), so the two references differ by less than 8 ps at
+SS and 1 ps at FF, and both the top's sign-off and flat timing pass the
+cluster ports (F7, with the root about 30 ps early, failed both).
 
 Reset
 -----
@@ -213,12 +211,12 @@ Change it while ``clk`` is stopped, or time that path in your own
 constraints.
 
 The table below is the output of ``python3 scripts/chain_table.py --chains
-build/rtr_fabric/scan_chains.csv --def build/rtr_fabric/6_final.def`` on F7,
-and it is the same as F5's. The chain list it reads gives every flip-flop of
+build/rtr_fabric/scan_chains.csv --def build/rtr_fabric/6_final.def`` on F11,
+and it is the same as F7's and F5's. The chain list it reads gives every flip-flop of
 every chain in shift order with the inversions up to it, and
 ``scripts/scan_chains.py`` writes it from the final database (``make
 gatecheck-fabric``). The scan shift simulation (``scripts/scan_shift.py``)
-shifted every bit of all 34 chains through to ``scan_out`` on F7's final
+shifted every bit of all 34 chains through to ``scan_out`` on F11's final
 netlist, each with its expected inversion, and the outputs were as expected
 after the reset of five edges that follows the shift.
 
@@ -310,17 +308,16 @@ eight times and has shapes in every cell. The fabric's read-back links its
 netlist to the tile's LEF and Liberty view. The final DEF
 (``build/rtr_fabric/6_final.def``) is not copied into ``build/handoff``.
 
-``make handoff`` was run on T11 and F7, with ``HANDOFF_DIR`` set to another
-folder, and every read-back passed:
+``make handoff`` was run on T11 and F11 and every read-back passed:
 
 =========== ====================================== ======================================
-read-back   tile (T11)                             fabric (F7)
+read-back   tile (T11)                             fabric (F11)
 =========== ====================================== ======================================
 LEF         115.830 by 78.030 um, 1,115 signal     523.044 by 173.880 um, 2,525 signal
             pins, VDD and VSS                      pins, VDD and VSS
 Liberty     SS, TT and FF, each with the LEF's     SS, TT and FF, each with the LEF's
             pins                                   pins
-netlist     1,115 ports, 28,839 cells              2,525 ports, 18,832 cells
+netlist     1,115 ports, 28,839 cells              2,525 ports, 17,314 cells
 SPEF        every driver with a load annotated     every driver with a load annotated
 SDC         both modes match their objects         both modes match their objects
 scan chains 4 chains, 4,824 flip-flops             34 chains, 41,171 flip-flops
@@ -419,39 +416,16 @@ cluster outputs up to 38.8 ps better for hold at FF, than they are.
 Open items
 ----------
 
-The design is not signed off as a whole. The tile ends ``SIGNOFF PASS``
-(T11), and the top ends ``SIGNOFF FAIL`` (F7). These rows of
-``signoff/pending`` stay open.
+Both levels end ``SIGNOFF PASS`` (T11 and F11), ``signoff/pending`` holds no
+row, and flat timing passes every group of F11 on T11. What stays open:
 
-========================= ===========================================================
-row                       figure
-========================= ===========================================================
-``rtr_fabric:slack``      838 end points short of hold at FF in F7's sign-off, which
-                          times the tiles through T11's views, by up to 31.4 ps
-                          (``cluster5_rx_data[61]`` into tile (1, 1)), and 90 at TT
-                          by up to 14.4 ps. Of those at FF, 817 start at a cluster
-                          input, 12 at the root's links into the column 0 tiles and
-                          9 at ``scan_in``. Setup at SS misses by 17.9 ps on the
-                          root's descriptor skid gate enable from tile (1, 0), and
-                          by less than 1 ps on ``clusterN_tx_data[23]`` of the two
-                          west columns.
-``rtr_fabric:electrical`` 33 scan enable pins of root registers at up to 385 ps of
-                          slew at SS against 320 ps (F7).
-``flat_timing``           2,456 of the 4,288 cluster end points short of setup at SS
-                          in flat timing of F7 on T11, by up to 32.9 ps
-                          (``cluster2_rx_data[58]`` into tile (0, 2)), and 2 root end
-                          points by up to 27.1 ps (``m_axis_tready`` to the result
-                          skid's gate enable). Hold at FF passes flat, with +2.6 ps on
-                          the cluster ports and +0.7 ps in the root.
-========================= ===========================================================
-
-The timing rows come from the root's clock offset. On F7 the root's registers
-arrive 28.5 ps before the tiles' at SS and 33.4 ps before at FF (see
-`Clock`_), because the allowance with which the flow pads the root's branch
-did not hold for T11's shorter tree (specification, section Clock tree). The
-early root tightens hold at the cluster inputs in the top's sign-off, and the
-hold buffers that the top keeps on the cluster strips for it cost those
-inputs' setup in flat timing. Until the offset is closed, clock the cluster
-registers at the tiles' mean arrival and not at the root's, because flat
-timing passes hold at FF only from that edge, and time the cluster ports flat
-as well as through the views.
+* The top's hold at FF is the tightest figure: +2.0 ps in the top's
+  sign-off and +3.0 ps on the cluster ports in flat timing (scan shift mode).
+  The routed branches of the clock trunk reach the east tiles 15 to 22 ps
+  sooner than the west tiles, and the west tiles' cluster inputs carry hold
+  buffers for it, so their window (setup at SS plus hold at FF on one port)
+  is 23.7 ps, against 34.7 to 36.4 ps on the east tiles
+  (``runs/excerpts/rtr_fabric_cluster_windows.txt``).
+* The tile's own margins are under 2 ps (setup +1.5 ps, hold +1.1 ps, T11).
+* The fabric's views are written with an ideal edge on ``clk`` (see
+  `Views`_).

@@ -403,10 +403,16 @@ and 11 to 33 ps sooner at the tiles' ``clk`` pins than on global routing's
 estimates, the east columns most, so the west tiles' cluster inputs missed
 hold at FF by up to 11 ps while the east tiles' kept 20 ps of setup. The
 last stage before filling therefore repairs on extracted parasitics (slew,
-setup by sizing, hold with a 5 ps margin) and routes the top again. The
-branches to the columns are equal in buffers and length but not in routed
-delay; balancing them after routing, rather than by hold buffers on the west
-tiles' inputs, is left open.
+setup by sizing, hold with a 5 ps margin) and routes the top again, and the
+cluster input plan and the trim stage then take out the hold buffers that
+turn out spare (F11: 802 added, 290 taken out). F11 passes the top's
+sign-off with +19.9 ps of setup at SS and +2.0 ps of hold at FF, and flat
+timing and skew across both levels, with the root's registers 8.2 ps before
+the tiles' at SS and 0.8 ps after at FF. The branches to the columns are
+equal in buffers and length but not in routed delay, so the west tiles'
+cluster windows are 23.7 ps where the east tiles' are 34.7 to 36.4 ps;
+balancing the branches after routing, rather than by hold buffers on the
+west tiles' inputs, is left open.
 
 Power
 -----
@@ -433,11 +439,12 @@ is missing or cannot be read, when the top's run drew the tiles at another
 power than the tile's own run, or when a drop is over its limit. The sum of two
 worst drops is an upper bound, because the tile's worst point need not lie in
 the tile where the top reads its worst. The figures below are for T11 (tile,
-10.79 mW) and F7 (top, 90.9 mW with each tile at 10.79 mW), in % of the
-0.7 V supply. T8 and F5 gave 0.915% and 1.086% at the measured power.
+10.79 mW) and F11 (top, 90.85 mW with each tile at 10.79 mW), in % of the
+0.7 V supply; F7 read the same drops to the last digit. T8 and F5 gave
+0.915% and 1.086% at the measured power.
 
 ======== ========= ======== =============== ======================
-rail     tile, T11 top, F7  sum at measured sum at 1.25 x power
+rail     tile, T11 top, F11 sum at measured sum at 1.25 x power
 ======== ========= ======== =============== ======================
 limit    0.7       1.7      2.4             3.0
 VDD      0.419     0.485    0.905           1.131

@@ -29,6 +29,9 @@ F5    fabric  4         final   +0.7     0         +1.5      0        0     2,46
 F6    fabric  4         plan    n/a      n/a       n/a       0        n/a   n/a          Clock tree and routing of the fabric
 F7    fabric  4         final   -17.9    -0.018    -31.4     0        0     2,583.6      Clock tree and routing of the fabric
 F8    fabric  4         route   n/a      n/a       n/a       n/a      n/a   n/a          Clock tree and routing of the fabric
+F9    fabric  4         final   -7.3     -0.007    -16.1     0        0     n/a          Clock tree and routing of the fabric
+F10   fabric  4         final   -3.6     -0.044    +2.3      0        0     n/a          Clock tree and routing of the fabric
+F11   fabric  4         final   +19.9    0         +2.0      0        0     2,472.8      Clock tree and routing of the fabric
 ===== ======= ========= ======= ======== ========= ========= ======== ===== ============ ===========================
 
 T1 and F1 ran on RTL that has since changed and can't be rebuilt from this
@@ -51,4 +54,8 @@ failed on slew. F6 was stopped in its cluster input ECO
 when T10 replaced T9, whose views it was built on. F7's sign-off failed on
 slack and slew, and its record gives the cause. F8 is two trials of a smaller
 root pad allowance from F7's placement, run by hand, which stopped in the
-route stage with GRT-0228.
+route stage with GRT-0228. F9 and F10 are timed by sign-off's timing
+check alone (``signoff run ... --only timing``); F9 is the first top with
+the root's branch tapped from the trunk and F10 the first with the repair on
+extracted parasitics. F11, the same flow with that repair ahead of the
+cluster input plan, passed its whole sign-off run.

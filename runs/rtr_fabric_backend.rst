@@ -245,3 +245,160 @@ die (um2)                                  91,595             90,947
 own cells (with taps, without fill)        20,301             21,912
 router markers                             0                  0
 ========================================== ================== ==================
+
+F9 and F10, the root's branch from the trunk
+--------------------------------------------
+
+Both are built on T11 by ``make fabric-final`` from F7's placement (the
+stages before the clock tree did not change).
+
+Cause. Up to F7 the root's branch left the trunk at its first buffer, next
+to the port, and was padded with BUFx4 to the tiles' insertion delay. The
+root's registers are the reference of every port budget in the top's
+sign-off, and a reference that shares no clock path with the tiles pays
+on-chip variation on the whole trunk, early against late, in every window.
+``scripts/cluster_windows.py`` on F7's sign-off gives, for each tile, the
+least sum of setup at SS and hold at FF on one cluster input: -2.8 to +3.3
+ps. No offset of the root can make both ends of such a window pass.
+
+Trials by hand on F7's placement (OpenROAD, placement estimates) fed the
+root's branch from each trunk buffer with 0 to 12 SLVT pads and read the
+worst slack of each group. The cluster inputs' worst setup at SS, read at
+the pad count where their worst hold at FF reaches zero (interpolated between
+pad counts), grew from about 2 ps with the tap at ``clktrunk_0`` to about 7
+at ``clktrunk_1``, 18 at ``clktrunk_2`` and 33 at ``clktrunk_3``, and was
+negative with the tap at the centre (``clktrunk_4``). The clock tree
+stage now makes that search itself (``flow/rtr_fabric/port_windows.tcl``,
+about 3 minutes more) and keeps the tap and pad count with the best least
+slack of six groups: cluster input and output setup at SS and hold at FF,
+tile-to-root setup at SS and root-to-tile hold at FF.
+
+F9's clock tree stage chose ``clktrunk_3`` with no pad (from its log)::
+
+   cts: root from clktrunk_0 with 9 pads: input_setup 1.8, input_hold 0.1, output_setup 56.8, output_hold 66.3, tile_to_root_setup 136.1, root_to_tile_hold 12.0
+   cts: root from clktrunk_2 with 4 pads: input_setup 0.8, input_hold 10.0, output_setup 56.7, output_hold 55.8, tile_to_root_setup 136.1, root_to_tile_hold 28.3
+   cts: root from clktrunk_3 with 0 pads: input_setup 13.0, input_hold 12.0, output_setup 43.8, output_hold 53.5, tile_to_root_setup 136.1, root_to_tile_hold 33.6
+
+On global routing the windows held (input setup +8.0, hold +11.0 ps; F7 at
+the same point read -70.6 ps of hold), and the route stage's repair, now run
+outside incremental global routing with the top routed globally again after
+it, passed where the F8 trials had stopped on GRT-0228. Routed with 0
+markers, F9's plan found no hold buffer to take out, and the trim stage kept
+the routing.
+
+Sign-off's timing of F9 (``signoff run ... --only timing``)::
+
+   fail setup/func/SS: -0.007335 ns, u_tile_r1c0/west_rx_credit[0] to u_root.u_descriptor_skid.u_out_gate.u_icg/ENA; 1 of 9323 endpoints miss
+   fail hold/func/FF: -0.016071 ns, scan_in[23] to u_tile_r1c1/scan_in[3]; 324 of 9323 endpoints miss
+   fail hold/func/TT: -0.010525 ns, scan_in[23] to u_tile_r1c1/scan_in[3]; 24 of 9323 endpoints miss
+   fail slew/func/SS: 30 pins over; worst u_root.slot_data[126]_reg/SE 0.3631 ns (at most 0.32)
+
+The cluster windows were wide (least sum 34.2 to 35.4 ps on every tile), but
+the routed clock was not where global routing had put it. Mean arrivals,
+midway between early and late, from OpenROAD sessions on F9's clock tree
+database routed globally and on its final database with extracted SPEF:
+
+========================= ============ ============ ============ ============
+arrival (ps)              GR, SS       final, SS    GR, FF       final, FF
+========================= ============ ============ ============ ============
+tiles' clk, columns 0, 1  335.8        324.7        218.9        210.6
+tiles' clk, column 2      335.5        309.6        218.7        197.9
+tiles' clk, column 3      334.8        302.4        218.1        191.2
+root's registers          507.1        468.3        333.2        296.4
+========================= ============ ============ ============ ============
+
+The root's branch, a long wire back along the channel from ``clktrunk_3``,
+came 37 to 39 ps sooner than estimated, and the east columns' branches 26
+to 33 ps sooner against 8 to 11 for the west columns'. The west tiles' cluster
+and scan inputs therefore missed hold at FF (-10.9 ps on the cluster inputs
+of columns 0 and 1) while they kept 41 ps of setup at SS. The slew misses
+are on the route stage's own routing, so its repair on global routing, with
+15% margin, does not cover the root's scan enable branch either.
+
+F10 added a repair on extracted parasitics as the last stage before filling
+(``flow/rtr_fabric/eco.tcl``): slew, setup by sizing, hold with a 5 ps
+margin, both corners in one session, then the top routed again. It sized
+one cell (+11.7 ps on the clock gate enable), added 2 slew buffers and 802
+hold buffers (hold -19.5 ps to -3.2 ps on its estimates), and routed again
+with 0 markers. Sign-off's timing of F10 passed slew and every hold (+2.3 ps
+at FF, +8.7 at TT, +14.5 at SS) and missed setup at SS by 3.6 ps on 28 west
+cluster inputs, each with 15 to 21 ps of hold at FF: a hold buffer is a step
+of about 11 ps at FF and 19 at SS, and a port short by a little more than
+one step got two. The extracted repair therefore moved ahead of the cluster
+input plan and the trim stage, which take out the hold buffers that the
+single-corner reports show to be spare (F11).
+
+Cluster windows by tile (``scripts/cluster_windows.py`` on each run's
+sign-off timing folder, mode func; excerpt in
+``runs/excerpts/rtr_fabric_cluster_windows.txt``):
+
+========== ===================== ===================== =====================
+tile       F7 setup / hold / sum F9 setup / hold / sum F10 setup / hold / sum
+========== ===================== ===================== =====================
+r0c0       15.0 / -31.2 / -2.8   41.5 / -10.9 / 35.3   -3.3 / 2.5 / 13.3
+r0c1       14.8 / -31.2 / 0.2    41.3 / -10.9 / 35.2   -3.6 / 2.5 / 13.4
+r0c2       1.7 / -17.9 / -1.2    27.1 / 2.4 / 34.2     0.2 / 10.6 / 19.0
+r0c3       1.6 / -10.8 / 3.0     20.0 / 9.6 / 34.3     17.9 / 11.5 / 34.2
+========== ===================== ===================== =====================
+
+Row 1 repeats row 0 within 0.6 ps. The hold buffers of F10 cost the window
+itself (13 ps left on the west tiles), since a buffer is slower at SS than at
+FF. Balancing the columns' branches after routing would leave the window
+whole; it is not done.
+
+F11, the top signed off on T11
+------------------------------
+
+F11 is F10's flow with the repair on extracted parasitics moved ahead of the
+cluster input plan and the trim stage (``make fabric-final``, commit
+``e68a4b7``; stages from the clock tree on: tree 5 minutes, routing 25,
+extracted repair 21, plan 5, trim 21, finish 1). The extracted repair gave
+the same result as F10's (1,605 cells changed, 804 of them new; 0 markers).
+The plan then read setup at SS -3.6 ps before its edits and about +20.0 ps
+after, removed 290 hold buffers and moved 127 strip buffers to SLVT; the
+trim stage repaired one slew miss on its new global routes and routed the
+top again with 0 markers. The final stage's two-corner report reads
+-6.1 ps of setup on ``scan_en`` paths, which both signed-off modes hold by
+case analysis, and -2.3 ps of hold at FF on cluster inputs, which sign-off
+(one corner a session) reads as +2.0 ps.
+
+Sign-off (``signoff run signoff/rtr_fabric.toml --record``)::
+
+   SIGNOFF PASS rtr_fabric: 30 passed; not applicable: frozen, antenna, faults, record
+
+Flat timing (``make flat-timing clock-skew``) passes every group at SS and
+FF in both modes, and skew passes: the root's registers sit 8.2 ps before
+the tiles' at SS and 0.8 ps after them at FF. Scan shift through all 34
+chains and the four-state reset simulation pass on F11's netlist
+(``make gatecheck-fabric``), and the layout figures pass (SLVT 7.0%).
+
+========================================== ================== ==================
+figure                                     F7 (on T11)        F11 (on T11)
+========================================== ================== ==================
+sign-off verdict                           FAIL, slack and    PASS, 30
+                                           electrical
+setup WNS at SS, sign-off (ps)             -17.9              +19.9
+hold WNS, sign-off (ps)                    -31.4 at FF (838)  +2.0 at FF, +8.2 at TT
+cluster window, least setup + hold (ps)    -2.8               +23.7
+flat cluster setup at SS / hold at FF (ps) -32.9 / +2.6       +5.5 / +3.7
+flat root setup at SS / hold at FF (ps)    -27.1 / +0.7       +25.6 / +3.5
+flat tile copies setup / hold (ps)         +3.6 / +2.2        +3.6 / +2.2
+flat mesh setup / hold (ps)                +127.6 / +36.1     +127.8 / +36.1
+root minus tiles, flat, SS / FF (ps)       -28.5 / -33.4      -8.2 / +0.8
+global skew, flat, SS / FF (ps)            81.0 / 64.4        80.9 / 45.5
+power, workload at TT (mW)                 90.9               90.85
+own cell area without taps (um2)           2,583.6            2,472.8
+own cells (with taps, without fill)        21,912             20,394
+router markers                             0                  0
+========================================== ================== ==================
+
+Worst paths: ``runs/excerpts/rtr_fabric_F11_worst_paths.txt`` (sign-off)
+and ``runs/excerpts/rtr_fabric_F11_flat_worst_paths.txt`` (flat timing).
+
+What is left. The west tiles' cluster inputs carry hold buffers for the
+routed trunk's imbalance between the columns (the east branches arrive 15 to
+22 ps sooner than the west ones), and their window is 23.7 ps where the east
+tiles keep 34.7 to 36.4. Hold at FF is the tightest figure of the top
+(+2.0 ps). The clock tree stage's tile-to-root group counts register end
+points only, so it leaves out the root's clock gate enables, one of which
+was F9's worst setup path.

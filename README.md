@@ -10,42 +10,44 @@ way back, so the global buffer gets one result per descriptor. One router tile,
 `rtr_tile`, is hardened and placed eight times as a two-by-four mesh, and the
 top, `rtr_fabric`, holds the root unit at the west end.
 
-The design is **not signed off** as a whole. The tile passes its whole
-`signoff` run (`SIGNOFF PASS`, 27 checks, T11) at 51.2% utilization with the
-650 ps local budget. The top built on it (F7) fails its sign-off on slack
-and slew, and flat timing across both levels fails cluster and root setup:
-the root's clock came about 30 ps before the tiles' once the tile's tree was
-shortened. Each miss is a row of `signoff/pending` with its figure and cause,
-and [Status](#status) lists them. The RTL is frozen at commit `cdffb8b`
+Both levels end `SIGNOFF PASS`: the tile (T11, 27 checks) at 51.2%
+utilization with the 650 ps local budget, and the top built on it (F11, 30
+checks), whose root clock now leaves the trunk where the cluster ports'
+windows are widest. The project's own checks pass on the same build: flat
+timing and skew across the hierarchy, scan shift through all 34 chains, the
+four-state reset simulation, layout figures, the IR budget of both levels,
+the views against flat timing and the mutant proofs. `signoff/pending` is
+empty. The release run of `make signoff` is described under
+[Status](#status). The RTL is frozen at commit `cdffb8b`
 (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
 Figures name the run that made them (the run table is `runs/index.rst`; T11
-is the routed tile and F7 the routed top built on it; T8 and F5 were the last
-pair that both passed sign-off). Slacks are sign-off's, one corner a session
-with its own extracted parasitics. The figures of T11 and F7 come from the
-build of commit `6f1cc4c` (flow) with the records and checks committed after
-it.
+is the routed tile and F11 the routed top built on it). Slacks are
+sign-off's, one corner a session with its own extracted parasitics. The
+figures of T11 come from the build of commit `6f1cc4c` (flow), and those of
+F11 from the build of commit `e68a4b7` (flow) on T11, with the records and
+checks committed after them.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, SS with OCV | 889 ps | tile +1.5 ps; top -17.9 ps (1 end point) | T11, F7 |
-| hold, SS and FF | 8 ps uncertainty | tile +1.1 ps at FF; top -31.4 ps at FF (838 cluster inputs) | T11, F7 |
-| flat timing, both levels | no negative slack | cluster -32.9 ps setup (2,456 end points), +2.6 ps hold at FF; root -27.1 ps setup (2), +0.7 ps hold at FF; mesh links +127.6 ps setup, +36.1 ps hold at FF; tile copies +3.6 ps setup, +2.2 ps hold | F7 |
-| skew across the hierarchy | 100 ps, neighbours 40 ps | 81.0 ps at SS, 64.4 ps at FF; neighbours within 15.9 ps; root 28.5 ps before the tiles at SS, 33.4 ps at FF | F7 |
+| clock, SS with OCV | 889 ps | tile +1.5 ps; top +19.9 ps | T11, F11 |
+| hold, SS, TT and FF | 8 ps uncertainty | tile +1.1 ps at FF; top +2.0 ps at FF, +8.2 ps at TT | T11, F11 |
+| flat timing, both levels | no negative slack | cluster +5.5 ps setup, +3.0 ps hold at FF (shift); root +25.6 ps setup, +3.5 ps hold at FF; mesh links +127.8 ps setup, +36.1 ps hold at FF; tile copies +3.6 ps setup, +2.2 ps hold; ports +152.7 ps setup, +14.1 ps hold | F11 |
+| skew across the hierarchy | 100 ps, neighbours 40 ps | 80.9 ps at SS, 45.5 ps at FF; neighbours within 15.8 ps; root 8.2 ps before the tiles at SS, 0.8 ps after at FF | F11 |
 | tile throughput | 1.0 flit per cycle per port | `port_flits_per_cycle` 1.000 | T11 run |
-| root throughput | 1.0 beat per cycle | `axis_beats_per_cycle` 1.00 | F7 run |
-| coverage | 90% of lines and branches | tile 100% and 100%, fabric 99.4% and 98.5% | T11, F7 runs |
+| root throughput | 1.0 beat per cycle | `axis_beats_per_cycle` 1.00 | F11 run |
+| coverage | 90% of lines and branches | tile 100% and 100%, fabric 99.4% and 98.5% | T11, F11 runs |
 | tile size | about 27,000 cells | 24,749 synthesized, 28,839 routed (`MERGE_ENTRIES` = 4) | T11 |
-| top size | about 14,000 own cells | 21,912 routed with taps, with the clock trunk, pads and repair | F7 |
+| top size | about 14,000 own cells | 20,394 routed with taps, with the clock trunk, repair and hold buffers | F11 |
 | tile utilization | 52% of the finished layout, within 1 point | 51.2% | T11 |
 | tile outline | about 3:2; die at most 9,650 um2 | core 113.7 x 75.9 um (1.50); die 9,038 um2 | T11 |
-| top channels | at most 10 um; die at most 96,300 um2 | 9.88 um; die 523.0 x 173.9 um, 90,947 um2 | F7 |
-| SLVT share | at most 28% | tile 10.4%, top 7.6% | T11, F7 |
-| power, workload run at TT | | tile 10.79 mW, fabric 90.9 mW | T11, F7 |
-| static IR drop per rail | 0.7% tile, 1.7% top, 3% summed at 1.25 times the power | tile 0.419% VDD, 0.434% VSS; top 0.485% VDD, 0.668% VSS; summed at 1.25 times 1.131% and 1.378% | T11, F7 (IR with F7's bumps) |
-| DRC and LVS | none | deck and LVS pass at both levels | T11, F7 |
+| top channels | at most 10 um; die at most 96,300 um2 | 9.88 um; die 523.0 x 173.9 um, 90,947 um2 | F11 |
+| SLVT share | at most 28% | tile 10.4%, top 7.0% | T11, F11 |
+| power, workload run at TT | | tile 10.79 mW, fabric 90.85 mW | T11, F11 |
+| static IR drop per rail | 0.7% tile, 1.7% top, 3% summed at 1.25 times the power | tile 0.419% VDD, 0.434% VSS; top 0.485% VDD, 0.668% VSS; summed at 1.25 times 1.131% and 1.378% | T11, F11 |
+| DRC and LVS | none | deck and LVS pass at both levels | T11, F11 |
 
 IR drop maps of both rails are in `doc/images/ir_*.png`, drawn by
 `scripts/ir_map.py` from the `ir` check's voltage files.
@@ -65,20 +67,21 @@ FF view and the trunk's clock slew, so that they agree with flat timing
 (`runs/views_and_flat.rst`). The four mutants that survive the benches are
 proven equal to the design at their level's ports (`runs/mutant_proofs.rst`).
 Scan shift through all 34 chains and the four-state reset simulation pass on
-the final netlists of T11 and F7, and `make handoff` wrote the 21 views of
-both levels from T11 and F7 and read each back.
+the final netlists of T11 and F11, and `make handoff` wrote the 21 views of
+both levels from T11 and F11 and read each back.
 
-Open, each a row of `signoff/pending`:
+Open, with no row in `signoff/pending`:
 
-- The top's sign-off (F7) misses hold at FF on 838 cluster inputs by up to
-  31.4 ps, setup at SS on one root clock gate enable by 17.9 ps, and the
-  slew limit on 33 root scan enable pins. The root's registers came 28.5 ps
-  before the tiles' at SS and 33.4 ps at FF: the root pad's allowance,
-  measured on F3 to F5, was too large for T11's shorter tree.
-- Flat timing of F7 on T11 misses cluster setup by 32.9 ps and root setup by
-  27.1 ps at SS, for the same cause; every hold is met.
+- The top's hold at FF is the tightest figure (+2.0 ps in sign-off, +3.0 ps
+  flat). The routed branches of the clock trunk reach the east tiles 15 to
+  22 ps sooner than the west tiles, and the west tiles' cluster inputs carry
+  hold buffers for it, which leaves their window (setup at SS plus hold at
+  FF) at 23.7 ps against 34.7 to 36.4 ps on the east tiles
+  (`runs/excerpts/rtr_fabric_cluster_windows.txt`). Balancing the branches
+  after routing is not done.
+- The tile's margins are under 2 ps (setup +1.5 ps, hold +1.1 ps).
 
-The release run of `make signoff` from an empty `build/` has not been made.
+The timed release run of `make signoff` from an empty `build/` is not recorded at this commit.
 
 ## Tools
 

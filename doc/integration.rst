@@ -374,44 +374,47 @@ Views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The differences below were measured port by port on all 2,168 cluster ports
-by ``make view-difference`` on F7 with T11 (``build/flat/view_difference.txt``).
-The flat figures come from sessions at SS and FF that load the design as
-``make flat-timing`` does, and the view figures from the sessions of F7's
-sign-off, which time every tile through T11's views. A positive difference
-means that the views read better than flat timing. Sign-off extracts the top's
-parasitics afresh while flat timing reads the flow's SPEF, so a part of each
-difference can come from the extraction.
+by ``make view-difference`` on F11 with T11 (``build/flat/view_difference.txt``,
+split into inputs and outputs from its two port tables). The flat figures
+come from sessions at SS and FF that load the design as ``make flat-timing``
+does, and the view figures from the sessions of F11's sign-off, which time
+every tile through T11's views. A positive difference means that the views
+read better than flat timing. Sign-off extracts the top's parasitics afresh
+while flat timing reads the flow's SPEF, so a part of each difference can
+come from the extraction.
 
 ============ ========== ====== ========================= ==================================== ===================================
 check        ports      corner views minus flat          worst through the views              worst flat
 ============ ========== ====== ========================= ==================================== ===================================
-setup        inputs     SS     +33.0 to +35.3 ps         +1.4 ps, ``cluster3_rx_data[91]``    -32.9 ps, ``cluster2_rx_data[58]``
-setup        outputs    SS     -42.2 to -38.1 ps         -0.4 ps, ``cluster5_tx_data[23]``    +39.4 ps, ``cluster4_tx_data[23]``
-hold         inputs     FF     -34.8 to -33.7 ps         -31.9 ps, ``cluster5_rx_data[61]``   +2.6 ps, ``cluster4_rx_data[61]``
-hold         outputs    FF     +37.7 to +38.8 ps         +88.9 ps, ``cluster3_tx_data[114]``  +50.5 ps, same
+setup        inputs     SS     +13.3 to +15.4 ps         +20.1 ps, ``cluster4_rx_data[111]``  +5.5 ps, ``cluster5_rx_data[88]``
+setup        outputs    SS     -22.4 to -18.4 ps         +19.8 ps, ``cluster5_tx_data[23]``   +39.9 ps, ``cluster4_tx_data[23]``
+hold         inputs     FF     -3.0 to -2.0 ps           +0.9 ps, ``cluster4_rx_data[61]``    +3.7 ps, same
+hold         outputs    FF     +6.0 to +7.1 ps           +54.8 ps, ``cluster3_tx_data[114]``  +48.0 ps, same
 ============ ========== ====== ========================= ==================================== ===================================
 
-Each difference now lies in a band 1 to 4 ps wide, and inputs and outputs
-move in opposite directions. That is the effect of the budgets' reference
-(see `Port budgets`_). The top's sign-off counts from a root register and
-flat timing from a tile register, which on F7 arrives about 30 ps later (see
-`Clock`_). The views therefore read input setup and output hold better than
-flat timing, and input hold and output setup worse. With the reference taken
-out, the views themselves differ from flat timing by a few ps
-(``runs/views_and_flat.rst``, section After the fixes). On F5 with T8, where
-the offset was small at SS, the views still had nominal check arcs and read
-the input setup 12.4 to 18.6 ps better than flat timing, with a spread of
-6 ps.
+Each difference lies in a band 1 to 4 ps wide, and inputs and outputs move
+in opposite directions. That is the effect of the budgets' reference (see
+`Port budgets`_): the top's sign-off counts from a root register and flat
+timing from the mean of all registers, and the two clock paths share the
+trunk to different points, so on-chip variation and its reconvergence
+credit differ too. The reference offset is larger at SS than at FF, as the
+root's offset against the tiles is (8.2 ps at SS, 0.8 ps at FF on F11). With
+the reference taken out, the views themselves differ from flat timing by a
+few ps (``runs/views_and_flat.rst``, section After the fixes). On F7, whose
+root came about 30 ps early, the bands were about 34 ps at SS and FF.
 
-The clock slew that the tile's views assume is close to F7's. In flat timing
-of F7 the worst slew at the first clock buffers inside the tiles is 37.3 to
-38.0 ps at SS and 27.2 to 27.7 ps at FF. A session of T11 alone, with the
-views' slew on ``clk``, gives 39.9 ps and 30.5 ps at the same buffers.
+The clock slew that the tile's views assume was compared with F7's trunk,
+from which F11's differs by the root's branch at ``clktrunk_3`` and by its
+routing; F11's slews were not read. In flat timing of F7 the worst slew at the first clock buffers
+inside the tiles is 37.3 to 38.0 ps at SS and 27.2 to 27.7 ps at FF. A
+session of T11 alone, with the views' slew on ``clk``, gives 39.9 ps and
+30.5 ps at the same buffers.
 
-If you clock the cluster registers at the tiles' mean arrival, as flat timing
-assumes, read the cluster ports from flat timing. Through the views the
-cluster inputs then read up to 35.3 ps better for setup at SS, and the
-cluster outputs up to 38.8 ps better for hold at FF, than they are.
+Both readings pass on F11. If you clock the cluster registers at the tiles'
+mean arrival, as flat timing assumes, read the cluster ports from flat
+timing: through the views the cluster inputs read up to 15.4 ps better for
+setup at SS, and the cluster outputs up to 7.1 ps better for hold at FF,
+than flat timing has them.
 
 Open items
 ----------

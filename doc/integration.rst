@@ -419,8 +419,19 @@ than flat timing has them.
 Open items
 ----------
 
-Both levels end ``SIGNOFF PASS`` (T11 and F11), ``signoff/pending`` holds no
-row, and flat timing passes every group of F11 on T11. What stays open:
+T11 and F11 end ``SIGNOFF PASS``, and flat timing passes every group of F11
+on T11. The release run (``runs/release_1.0.rst``), one ``make signoff`` from
+an empty ``build/``, rebuilt T11 exactly and a top whose placement differs
+from F11's, and that top is not signed off. What stays open:
+
+* The release run's top breaks the slew limit on 18 scan enable pins of the
+  root's parser registers (362 ps at SS against 320 ps), and its flat timing
+  misses hold at FF by up to 4.5 ps on cluster, root and port end points, with
+  the root's registers 8.7 ps after the tiles' at FF (F11: 0.8 ps). Both are
+  rows of ``signoff/pending``. Until the flow balances the routed clock, read
+  the root's offset from the build you take (``make clock-skew``).
+* The top's global placement does not repeat exactly with 8 threads, so two
+  builds of the same commit give different tops.
 
 * The top's hold at FF is the tightest figure: +2.0 ps in the top's
   sign-off and +3.0 ps on the cluster ports in flat timing (scan shift mode).

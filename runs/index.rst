@@ -32,6 +32,7 @@ F8    fabric  4         route   n/a      n/a       n/a       n/a      n/a   n/a 
 F9    fabric  4         final   -7.3     -0.007    -16.1     0        0     n/a          Clock tree and routing of the fabric
 F10   fabric  4         final   -3.6     -0.044    +2.3      0        0     n/a          Clock tree and routing of the fabric
 F11   fabric  4         final   +19.9    0         +2.0      0        0     2,472.8      Clock tree and routing of the fabric
+F12   fabric  4         final   +18.6    0         +1.7      0        0     2,439.6      Release run 1.0
 ===== ======= ========= ======= ======== ========= ========= ======== ===== ============ ===========================
 
 T1 and F1 ran on RTL that has since changed and can't be rebuilt from this
@@ -58,4 +59,7 @@ route stage with GRT-0228. F9 and F10 are timed by sign-off's timing
 check alone (``signoff run ... --only timing``); F9 is the first top with
 the root's branch tapped from the trunk and F10 the first with the repair on
 extracted parasitics. F11, the same flow with that repair ahead of the
-cluster input plan, passed its whole sign-off run.
+cluster input plan, passed its whole sign-off run. F12 is the top of the release run
+(``make signoff`` at ``e68a4b7`` from an empty ``build/``), whose global
+placement parted from F11's; its tile is T11 again, rebuilt exactly. F12's
+sign-off met every slack and failed on a stale pending row and on slew.

@@ -10,16 +10,21 @@ way back, so the global buffer gets one result per descriptor. One router tile,
 `rtr_tile`, is hardened and placed eight times as a two-by-four mesh, and the
 top, `rtr_fabric`, holds the root unit at the west end.
 
-Both levels end `SIGNOFF PASS`: the tile (T11, 27 checks) at 51.2%
-utilization with the 650 ps local budget, and the top built on it (F11, 30
-checks), whose root clock now leaves the trunk where the cluster ports'
-windows are widest. The project's own checks pass on the same build: flat
-timing and skew across the hierarchy, scan shift through all 34 chains, the
-four-state reset simulation, layout figures, the IR budget of both levels,
-the views against flat timing and the mutant proofs. `signoff/pending` is
-empty. The release run of `make signoff` is described under
-[Status](#status). The RTL is frozen at commit `cdffb8b`
-(`runs/rtl_freeze.rst`).
+Release 1.0 is **not signed off** at the top. Its release run, one `make
+signoff` from a clean checkout of commit `e68a4b7` with an empty `build/`
+(`runs/release_1.0.rst`, 3 hours 3 minutes), rebuilt the tile exactly as T11
+(`SIGNOFF PASS`, 27 checks, 51.2% utilization, 650 ps local budget) and a
+top whose global placement did not repeat F11's: its timing met every slack
+(setup +18.6 ps, hold +1.7 ps), but 18 root scan enable pins break the slew
+limit (362 ps against 320), flat timing misses hold at FF by up to 4.5 ps
+with the root 8.7 ps after the tiles, and its sign-off failed the stale
+`rtr_fabric:slack` row of that commit. F11, the same flow from another
+placement, passed its whole sign-off (`SIGNOFF PASS`, 30 checks) and the
+own checks run on its build (flat timing and skew, scan shift, reset-X,
+layout figures, IR budget, views against flat timing, hand-off), with the
+root's clock now leaving the trunk where the cluster ports' windows are
+widest. `signoff/pending` lists the release run's two
+misses. The RTL is frozen at commit `cdffb8b` (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
@@ -28,7 +33,9 @@ is the routed tile and F11 the routed top built on it). Slacks are
 sign-off's, one corner a session with its own extracted parasitics. The
 figures of T11 come from the build of commit `6f1cc4c` (flow), and those of
 F11 from the build of commit `e68a4b7` (flow) on T11, with the records and
-checks committed after them.
+checks committed after them. The release run rebuilt the same tile and a
+different top; `runs/release_1.0.rst` compares its figures with these row by
+row.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -70,18 +77,29 @@ Scan shift through all 34 chains and the four-state reset simulation pass on
 the final netlists of T11 and F11, and `make handoff` wrote the 21 views of
 both levels from T11 and F11 and read each back.
 
-Open, with no row in `signoff/pending`:
+Open, each a row of `signoff/pending`, from the release run:
 
-- The top's hold at FF is the tightest figure (+2.0 ps in sign-off, +3.0 ps
-  flat). The routed branches of the clock trunk reach the east tiles 15 to
-  22 ps sooner than the west tiles, and the west tiles' cluster inputs carry
+- The top's slew repair does not hold on every placement: in the release
+  run, 18 scan enable pins of the root's parser registers reach 362 ps at SS
+  against 320 ps, on one net of 75 loads that the extracted repair drove
+  with a `BUFx16f` before the second routing lengthened its wires.
+- The root's clock against the tiles' follows the routing: 0.8 ps after
+  the tiles at FF on F11 and 8.7 ps after on the release run, where flat
+  timing then misses hold at FF on 62 cluster, 16 root and 4 port end points
+  by up to 4.5 ps. The flow sets the root's tap on placement estimates and
+  does not balance the routed clock.
+
+Open, without a row:
+
+- The top's global placement does not repeat exactly with 8 threads (the
+  release run's placement parted from F11's at iteration 210), so a rebuild
+  gives another top.
+- The routed branches of the clock trunk reach the east tiles 15 to 22 ps
+  sooner than the west tiles (F11), and the west tiles' cluster inputs carry
   hold buffers for it, which leaves their window (setup at SS plus hold at
   FF) at 23.7 ps against 34.7 to 36.4 ps on the east tiles
-  (`runs/excerpts/rtr_fabric_cluster_windows.txt`). Balancing the branches
-  after routing is not done.
+  (`runs/excerpts/rtr_fabric_cluster_windows.txt`).
 - The tile's margins are under 2 ps (setup +1.5 ps, hold +1.1 ps).
-
-The timed release run of `make signoff` from an empty `build/` is not recorded at this commit.
 
 ## Tools
 
@@ -116,15 +134,13 @@ minutes) and `make pictures`.
 `signoff run --record` on each, then the project's own checks: scan shift
 and four-state reset on the final netlists (`gatecheck-*`), flat timing and
 skew across the hierarchy (`flat-timing`, `clock-skew`), layout figures
-(`layout-figures`), the IR maps and the two levels' summed drop (`ir-maps`,
+(`layout-figures-*`), the IR maps and the two levels' summed drop (`ir-maps`,
 `ir-budget`), the views against flat timing (`view-difference`) and the
-mutant proofs (`mutant-proofs`). From an empty `build/` it takes about 4 hours on 8
-threads, summed from the stages as they ran for T9 to T11 and F7: about 100
-minutes for the tile (22 of them in detailed routing, 22 in the closure
-stage, 27 in the port window plan and its ECO and 20 in the plans and swaps
-after it), 50 for the top (23 in routing and 20 in the cluster input ECO's
-second routing), 50 for the two sign-off runs and 30 for the project's own
-checks. `make signoff` has not been timed as one command.
+mutant proofs (`mutant-proofs`). Once the tile is final, its sign-off and
+its own checks run beside the top's layout; once the top is final, its
+sign-off, the hand-off views and the checks across both levels run side by
+side. The release run took 3 hours 3 minutes (10,959 s) from an empty
+`build/` on this machine's 15 cores (`runs/release_1.0.rst`).
 
 ## Layout of the repository
 

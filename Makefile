@@ -52,15 +52,15 @@ flow-ci: tile-check
 # judges each level, and the project's own checks run on the final layouts.
 # Once the tile is final, its sign-off and own checks run beside the top's
 # layout; once the top is final, its sign-off, the hand-off views and the
-# checks across both levels run side by side, and the IR figures, which read
-# the sign-off runs, come last. Each group is one make, so that targets which
-# share a prerequisite build it once. Every step runs after a failure too,
-# and the target fails if any did.
+# checks across both levels run side by side, and the IR figures and the
+# power-virus rates, which read the sign-off runs, come last. Each group is
+# one make, so that targets which share a prerequisite build it once. Every
+# step runs after a failure too, and the target fails if any did.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_TILE_JOBS ?= 4
 TILE_OWN_CHECKS = gatecheck-tile layout-figures-tile mutant-proofs
 FABRIC_OWN_CHECKS = gatecheck-fabric flat-timing clock-skew layout-figures-fabric view-difference
-OWN_CHECKS = $(TILE_OWN_CHECKS) $(FABRIC_OWN_CHECKS) ir-maps ir-budget
+OWN_CHECKS = $(TILE_OWN_CHECKS) $(FABRIC_OWN_CHECKS) ir-maps ir-budget virus-activity-tile virus-activity-fabric
 
 .PHONY: signoff-tile signoff-fabric
 signoff:
@@ -68,7 +68,7 @@ signoff:
 	status=0; \
 	$(MAKE) -k -j4 fabric-final signoff-tile $(TILE_OWN_CHECKS) || status=1; \
 	$(MAKE) -k -j3 HANDOFF_THREADS=4 signoff-fabric handoff $(FABRIC_OWN_CHECKS) || status=1; \
-	$(MAKE) -k ir-maps ir-budget || status=1; \
+	$(MAKE) -k ir-maps ir-budget virus-activity-tile virus-activity-fabric || status=1; \
 	exit $$status
 
 signoff-tile:
@@ -91,6 +91,7 @@ include scripts/flat.mk
 include scripts/pictures.mk
 include scripts/handoff.mk
 include scripts/ir_budget.mk
+include scripts/virus.mk
 include tests/formal/formal.mk
 
 clean:

@@ -54,5 +54,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched by the flow after synthesis"
 
+# Power-virus window of the workload run
 [power]
 workload = "test=workload"
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"

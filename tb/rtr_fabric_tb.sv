@@ -183,6 +183,8 @@ module rtr_fabric_tb;
   logic [FLIT_W-1:0] inject_data [CLUSTERS];
   logic              flood_enable [CLUSTERS];
   logic              flood_vn [CLUSTERS];
+  logic [IDS-1:0]    virus_marks = '0;
+  logic [IDS-1:0]    virus_phases = '0;
 
   // Cluster observations
   logic              report_valid [CLUSTERS];
@@ -219,6 +221,8 @@ module rtr_fabric_tb;
       .inject_data(inject_data[n]),
       .flood(flood_enable[n]),
       .flood_vn(flood_vn[n]),
+      .virus_marks(virus_marks),
+      .virus_phases(virus_phases),
       .tx_valid(cluster_tx_valid[n]),
       .tx_data(cluster_tx_data[n]),
       .tx_side(cluster_tx_side[n]),
@@ -310,6 +314,8 @@ module rtr_fabric_tb;
   int              last_serial_order = -1;
   logic [TAG_W-1:0] last_serial_tag = '0;
   logic [ID_W-1:0] result_log [$];
+  int              virus_issued = 0;
+  logic [FLIT_W-1:0] last_queued = '0;
 
   // Source and sink state
   typedef struct {
@@ -333,6 +339,32 @@ module rtr_fabric_tb;
   logic [FLIT_W-1:0] held_data = '0;
   logic [ID_W:0]     held_user = '0;
   logic  bench_reset = 1'b0;
+
+  // Power virus settings and monitor state.
+  // A virus descriptor is 29 beats, and its answers come 60 cycles after the tail, so
+  // every root entry is held for about 111 of the 116 cycles that four descriptors take
+  // and even the tiles of column 3 hold four reductions at once in part of each period.
+  // Sixteen-flit payloads cannot fill those tiles' entries without stalling s_axis.
+  // At this payload an answer latency above 64 cycles stalls it.
+  localparam int  VIRUS_PAYLOAD = 28;
+  localparam int  VIRUS_LATENCY = 60;
+  localparam real VIRUS_BEAT_BITS = 127.0;
+  localparam real VIRUS_RESULT_BITS = 116.0;
+  logic              virus_watch = 1'b0;
+  int                virus_cycles = 0;
+  longint            virus_open_sum = 0;
+  int                virus_full_cycles = 0;
+  int                virus_beats = 0;
+  longint            virus_beat_toggles = 0;
+  int                virus_results = 0;
+  longint            virus_result_toggles = 0;
+  int                virus_answers = 0;
+  int                virus_uneven_answers = 0;
+  logic [FLIT_W-1:0] previous_beat = '0;
+  logic [FLIT_W-1:0] previous_result = '0;
+  logic [FLIT_W-1:0] previous_answer [CLUSTERS];
+  real               accept_ns = 0.0;
+  real               result_ns = 0.0;
 
   // Reset monitor state
   logic       reset_cycle = 1'b1;
@@ -480,7 +512,7 @@ module rtr_fabric_tb;
 
   // Queue one descriptor and record what it must produce
   task automatic issue(input logic [1:0] op, input logic [1:0] rows, input logic root, input logic [7:0] address,
-                       input logic [MASK_W-1:0] mask, input logic [31:0] data, input int payload,
+                       input logic [MASK_W-1:0] mask, input logic [31:0] data, input int payload, input logic virus,
                        output logic [ID_W-1:0] id);
     record_t           entry;
     logic [FLIT_W-1:0] header;
@@ -499,7 +531,22 @@ module rtr_fabric_tb;
     id = ID_W'(next_id);
     next_id = (next_id + 1) % IDS;
 
+    // Complement the previous beat in every free bit of a virus descriptor, which
+    // for a reduce includes the address and write data fields. The mask alternates
+    // between 5 and A in each nibble, so it stays complemented and still names every
+    // cluster.
     header = random_flit();
+    if (virus) begin
+      header = ~last_queued;
+      mask = virus_issued[0] ? 32'haaaa_aaaa : 32'h5555_5555;
+      address = header[ADDR_LSB +: ADDR_W];
+      data = header[WDATA_LSB +: 32];
+      virus_marks[id] = 1'b1;
+      virus_phases[id] = virus_issued[0];
+      virus_issued++;
+    end else begin
+      virus_marks[id] = 1'b0;
+    end
     header[MASK_LSB +: MASK_W] = mask;
     header[OP_LSB +: 2] = op;
     header[ROWS_LSB +: 2] = rows;
@@ -530,6 +577,8 @@ module rtr_fabric_tb;
     entry.has_alternative = 1'b0;
     entry.alternative_lane = '0;
     entry.expected_error = (op == OP_RESERVED);
+    entry.virus = virus;
+    entry.phase = virus_phases[id];
     entry.order = issue_count;
     entry.accept_cycle = -1;
     issue_count++;
@@ -551,11 +600,13 @@ module rtr_fabric_tb;
     end
 
     beats.push_back('{data: header, last: (payload == 0), header: 1'b1, id: id});
+    last_queued = header;
     entry.digest = DIGEST_START;
     for (int p = 0; p < payload; p++) begin
-      flit = random_flit();
+      flit = virus ? ~last_queued : random_flit();
       entry.digest = digest_step(entry.digest, flit);
       beats.push_back('{data: flit, last: (p == payload - 1), header: 1'b0, id: id});
+      last_queued = flit;
     end
     records[id] = entry;
   endtask
@@ -652,7 +703,9 @@ module rtr_fabric_tb;
       end
       expected = '0;
       for (int n = 0; n < CLUSTERS; n++) begin
-        if (entry.expected_clusters[n]) begin
+        if (entry.expected_clusters[n] && entry.virus) begin
+          expected = lane_sum(expected, virus_answer(n, entry.phase));
+        end else if (entry.expected_clusters[n]) begin
           expected = lane_sum(expected, partial_sum(n, entry.tag, id, entry.digest));
         end
       end
@@ -748,6 +801,7 @@ module rtr_fabric_tb;
     beat = beats.pop_front();
     beats_accepted++;
     last_accept_cycle = cycle;
+    accept_ns = $realtime;
     if (beat.header) begin
       headers_accepted++;
       records[beat.id].accepted = 1'b1;
@@ -795,9 +849,46 @@ module rtr_fabric_tb;
     held_data = m_axis_tdata;
     held_user = m_axis_tuser;
     if (m_axis_tvalid && m_axis_tready) begin
+      result_ns = $realtime;
       check_result(m_axis_tdata, m_axis_tuser);
     end
   endtask
+
+  // Count the switching of the power-virus window
+  function automatic void watch_virus();
+    if (virus_watch) begin
+      virus_cycles++;
+      virus_open_sum += accepted_open;
+      if (accepted_open >= merge_entries) begin
+        virus_full_cycles++;
+      end
+    end
+    if (s_axis_tvalid && s_axis_tready) begin
+      if (virus_watch) begin
+        virus_beats++;
+        virus_beat_toggles += $countones(s_axis_tdata ^ previous_beat);
+      end
+      previous_beat = s_axis_tdata;
+    end
+    if (m_axis_tvalid && m_axis_tready) begin
+      if (virus_watch) begin
+        virus_results++;
+        virus_result_toggles += $countones(m_axis_tdata ^ previous_result);
+      end
+      previous_result = m_axis_tdata;
+    end
+    for (int n = 0; n < CLUSTERS; n++) begin
+      if (cluster_rx_valid[n] && cluster_rx_vn[n]) begin
+        if (virus_watch) begin
+          virus_answers++;
+          if (cluster_rx_data[n] !== ~previous_answer[n]) begin
+            virus_uneven_answers++;
+          end
+        end
+        previous_answer[n] = cluster_rx_data[n];
+      end
+    end
+  endfunction
 
   // Source, sink, scoreboard and monitors
   always @(posedge clk) begin
@@ -836,6 +927,7 @@ module rtr_fabric_tb;
           note_answer(n, answer_id[n]);
         end
       end
+      watch_virus();
       take_result();
       watch_stream();
       offer_beat();
@@ -941,6 +1033,7 @@ module rtr_fabric_tb;
     logic [31:0]       data;
     int                payload;
     logic              serial;
+    logic              virus;
   } order_t;
 
   order_t          orders [$];
@@ -961,7 +1054,7 @@ module rtr_fabric_tb;
       if (order.serial) begin
         wait_idle(3000);
       end
-      issue(order.op, order.rows, order.root, order.address, order.mask, order.data, order.payload, id);
+      issue(order.op, order.rows, order.root, order.address, order.mask, order.data, order.payload, order.virus, id);
       if (order.serial) begin
         wait_done(id, 3000);
         check_rotation(id);
@@ -1002,14 +1095,22 @@ module rtr_fabric_tb;
   task automatic send(input logic [1:0] op, input logic [1:0] rows, input logic root, input logic [7:0] address,
                       input logic [MASK_W-1:0] mask, input logic [31:0] data, input int payload,
                       output logic [ID_W-1:0] id);
-    post('{op: op, rows: rows, root: root, address: address, mask: mask, data: data, payload: payload, serial: 1'b0}, id);
+    post('{op: op, rows: rows, root: root, address: address, mask: mask, data: data, payload: payload, serial: 1'b0,
+           virus: 1'b0}, id);
+  endtask
+
+  // Queue a power-virus descriptor to every cluster
+  task automatic send_virus(output logic [ID_W-1:0] id);
+    post('{op: OP_REDUCE, rows: ROWS_SPLIT, root: 1'b0, address: 8'h00, mask: '1, data: '0, payload: VIRUS_PAYLOAD,
+           serial: 1'b0, virus: 1'b1}, id);
   endtask
 
   // Issue a descriptor on a quiet fabric and wait for its result
   task automatic serial(input logic [1:0] op, input logic [1:0] rows, input logic root, input logic [7:0] address,
                         input logic [MASK_W-1:0] mask, input logic [31:0] data, input int payload);
     logic [ID_W-1:0] id;
-    post('{op: op, rows: rows, root: root, address: address, mask: mask, data: data, payload: payload, serial: 1'b1}, id);
+    post('{op: op, rows: rows, root: root, address: address, mask: mask, data: data, payload: payload, serial: 1'b1,
+           virus: 1'b0}, id);
   endtask
 
   task automatic serial_read(input int n, input logic [7:0] address);
@@ -1098,18 +1199,19 @@ module rtr_fabric_tb;
     wait_done(id, 1000);
   endtask
 
-  // Stream sixteen-flit descriptors to every cluster and measure the input rate
-  task automatic stream_rate(input int count, input logic figure);
+  // Stream long descriptors to every cluster and measure the input rate
+  task automatic stream_rate(input int count, input logic figure, input logic virus);
     logic [ID_W-1:0] id;
     int  first_results;
     int  start_cycle;
     int  start_beats;
     int  window_cycles;
     int  window_beats;
+    real start_ns;
     real rate;
 
     wait_idle(3000);
-    set_latency(8);
+    set_latency(virus ? VIRUS_LATENCY : 8);
     sink_ready_percent = 100;
     source_gap_percent = 0;
     first_results = results_taken;
@@ -1121,9 +1223,15 @@ module rtr_fabric_tb;
         if (start_cycle < 0 && results_taken > first_results) begin
           start_cycle = cycle;
           start_beats = beats_accepted;
+          start_ns = result_ns;
+          virus_watch = virus;
         end
       end
-      send(OP_REDUCE, ROWS_SPLIT, 1'b0, 8'h00, 32'hffff_ffff, random32(), 16, id);
+      if (virus) begin
+        send_virus(id);
+      end else begin
+        send(OP_REDUCE, ROWS_SPLIT, 1'b0, 8'h00, 32'hffff_ffff, random32(), 16, id);
+      end
       if (i % 25 == 0) begin
         note($sformatf("streaming descriptor %0d of %0d", i, count));
       end
@@ -1133,8 +1241,11 @@ module rtr_fabric_tb;
       if (start_cycle < 0 && results_taken > first_results) begin
         start_cycle = cycle;
         start_beats = beats_accepted;
+        start_ns = result_ns;
+        virus_watch = virus;
       end
     end
+    virus_watch = 1'b0;
     if (start_cycle < 0) begin
       fail("no result returned before the last beat, so there is no steady window");
       return;
@@ -1153,8 +1264,47 @@ module rtr_fabric_tb;
     if (window_beats < window_cycles) begin
       fail($sformatf("s_axis took %0.3f beats per cycle in the steady window, below 1.0", rate));
     end
+    if (virus) begin
+      $display("FIGURE virus_from_ns %0.3f", start_ns);
+      $display("FIGURE virus_to_ns %0.3f", accept_ns);
+      note($sformatf("power virus window: %0.3f to %0.3f ns, %0d cycles", start_ns, accept_ns,
+                     int'((accept_ns - start_ns) / period_ns)));
+      check_virus();
+    end
     wait_idle(3000);
   endtask
+
+  // Check the switching of the virus window.
+  // Every header keeps its op, rows, root and id bits, so a beat toggles slightly fewer than 128 bits on average.
+  function automatic void check_virus();
+    real beat_bits;
+    real result_bits;
+    real open_mean;
+    beat_bits = real'(virus_beat_toggles) / real'((virus_beats > 0) ? virus_beats : 1);
+    result_bits = real'(virus_result_toggles) / real'((virus_results > 0) ? virus_results : 1);
+    open_mean = real'(virus_open_sum) / real'((virus_cycles > 0) ? virus_cycles : 1);
+    note($sformatf("power virus: %0.2f s_axis bits toggled per beat, %0.2f m_axis bits per result", beat_bits,
+                   result_bits));
+    note($sformatf("power virus: %0d cluster answers, %0d of them not the complement of the cluster's previous one",
+                   virus_answers, virus_uneven_answers));
+    note($sformatf("power virus: %0.2f descriptors in flight on average, %0d or more in %0d of %0d cycles", open_mean,
+                   merge_entries, virus_full_cycles, virus_cycles));
+    if (virus_beats == 0 || beat_bits < VIRUS_BEAT_BITS) begin
+      fail($sformatf("power virus: s_axis beats toggled %0.2f bits on average, expected at least %0.1f", beat_bits,
+                     VIRUS_BEAT_BITS));
+    end
+    if (virus_results == 0 || result_bits < VIRUS_RESULT_BITS) begin
+      fail($sformatf("power virus: results toggled %0.2f bits on average, expected at least %0.1f", result_bits,
+                     VIRUS_RESULT_BITS));
+    end
+    if (virus_answers == 0 || virus_uneven_answers > 0) begin
+      fail($sformatf("power virus: %0d of %0d cluster answers were not complements", virus_uneven_answers,
+                     virus_answers));
+    end
+    if (virus_full_cycles == 0) begin
+      fail($sformatf("power virus: fewer than %0d descriptors were ever in flight", merge_entries));
+    end
+  endfunction
 
   // Quiet state at the end of a run
   task automatic final_checks();
@@ -1262,11 +1412,17 @@ module rtr_fabric_tb;
   task automatic run_workload();
     logic [ID_W-1:0] id;
     int count = 100;
+    int virus_count = 40;
     void'($value$plusargs("descriptors=%d", count));
     startup();
     note($sformatf("workload: %0d descriptors with sixteen payload flits to every cluster, answers 8 cycles after the tail",
                    count));
-    stream_rate(count, 1'b1);
+    stream_rate(count, 1'b1, 1'b0);
+
+    note($sformatf("workload: power virus of %0d descriptors with %0d payload flits, answers %0d cycles after the tail",
+                   virus_count, VIRUS_PAYLOAD, VIRUS_LATENCY));
+    stream_rate(virus_count, 1'b0, 1'b1);
+    set_latency(8);
 
     note("workload: one-beat descriptors to fill every merge entry");
     most_open = accepted_open;
@@ -1434,7 +1590,7 @@ module rtr_fabric_tb;
     serial(OP_READ, ROWS_SPLIT, 1'b0, REG_SCRATCH, 32'hffff_ffff, random32(), 0);
     root_read(REG_SCRATCH);
     root_read(REG_DESCRIPTORS);
-    stream_rate(20, 1'b0);
+    stream_rate(20, 1'b0, 1'b0);
     note($sformatf("%s: full rate after reset", label));
   endtask
 
@@ -1583,7 +1739,7 @@ module rtr_fabric_tb;
     serial(OP_READ, ROWS_SPLIT, 1'b0, REG_ERR_STATUS, 32'hffff_ffff, random32(), 0);
     root_read(REG_SCRATCH);
     root_read(REG_PSUM_DROPS);
-    stream_rate(20, 1'b0);
+    stream_rate(20, 1'b0, 1'b0);
     note("reset with a scan shift: full rate and reset registers after the shift");
   endtask
 

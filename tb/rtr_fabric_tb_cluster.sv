@@ -21,6 +21,8 @@ module rtr_fabric_tb_cluster
   input  logic [FLIT_W-1:0] inject_data,
   input  logic              flood,
   input  logic              flood_vn,
+  input  logic [IDS-1:0]    virus_marks,
+  input  logic [IDS-1:0]    virus_phases,
 
   input  logic              tx_valid,
   input  logic [FLIT_W-1:0] tx_data,
@@ -185,7 +187,11 @@ module rtr_fabric_tb_cluster
     answer.vn = 1'b1;
     answer.tag = tag;
     answer.id = open_head[tag][ID_LSB +: ID_W];
-    answer.data = partial_sum(INDEX, tag, answer.id, open_digest[tag]);
+    if (virus_marks[answer.id]) begin
+      answer.data = virus_answer(INDEX, virus_phases[answer.id]);
+    end else begin
+      answer.data = partial_sum(INDEX, tag, answer.id, open_digest[tag]);
+    end
     answers.push_back(answer);
     if (duplicate) begin
       answer.due++;

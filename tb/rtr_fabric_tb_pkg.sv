@@ -33,6 +33,8 @@ package rtr_fabric_tb_pkg;
     logic                has_alternative;
     logic [LANE_W-1:0]   alternative_lane;
     logic                expected_error;
+    logic                virus;
+    logic                phase;
     int                  order;
     int                  accept_cycle;
   } record_t;
@@ -90,6 +92,26 @@ package rtr_fabric_tb_pkg;
       answer[LANE_W*k +: LANE_W] = digest[LANE_W*k +: LANE_W] ^ (key * 32'h9e37_79b1 + 32'(k) * 32'h85eb_ca6b);
     end
     return answer;
+  endfunction
+
+  // Answer of one cluster to a power-virus packet.
+  // Each cluster alternates between a value and its complement. Row 0 then sums to
+  // FFFF_FFFC or 0 and row 1 to 4 or FFFF_FFF8, so in every other packet each tile of
+  // columns 0 to 2 adds a small value to all ones and the root adds 4 to FFFF_FFFC, and
+  // every carry chain runs from its low bits to lane bit 31. Results alternate between
+  // 0 and FFFF_FFF8.
+  function automatic logic [FLIT_W-1:0] virus_answer(input int cluster, input logic phase);
+    logic [LANE_W-1:0] lane;
+    case (cluster)
+      0, 1, 2: lane = 32'h0000_0000;
+      3: lane = 32'hffff_fffc;
+      4, 5, 6: lane = 32'hffff_ffff;
+      default: lane = 32'h0000_0007;
+    endcase
+    if (phase) begin
+      lane = ~lane;
+    end
+    return {LANES{lane}};
   endfunction
 
   // Lane-wise sum modulo 2^32

@@ -31,6 +31,11 @@ class TileModel;
     foreach (held[i]) held[i] = new();
     foreach (expect_queue[i]) expect_queue[i] = new();
     foreach (reg_history[a]) reg_history[a] = new();
+    for (int p = 0; p < LINKS; p++) begin
+      last_rx_data[p] = '0;
+      last_rx_side[p] = '0;
+      last_tx_data[p] = '0;
+    end
   endfunction
 
   // Run settings
@@ -99,6 +104,12 @@ class TileModel;
   logic side_noise = 1'b0;
   int repeat_percent = 0;
 
+  // Power virus: every free link bit switches in every cycle
+  logic virus = 1'b0;
+  logic [FLIT_W-1:0] last_rx_data [LINKS];
+  logic [SIDE_W-1:0] last_rx_side [LINKS];
+  logic [FLIT_W-1:0] last_tx_data [LINKS];
+
   // Credit pulses that the tile owes the senders
   IndexQueue vn0_order [MESH_LINKS];
   IndexQueue due [LINKS * 2];
@@ -154,6 +165,11 @@ class TileModel;
   int heads_checked = 0;
   int entries_peak = 0;
   int entries_full = 0;
+  int entries_least = NEVER;
+  int entries_total = 0;
+  int window_inputs [LINKS];
+  longint window_rx_switched [LINKS];
+  longint window_tx_switched [LINKS];
   int results_checked = 0;
   int results_seen = 0;
   int local_vn0_sent = 0;
@@ -681,6 +697,8 @@ class TileModel;
       int vn;
       carried_flit[o] = -1;
       carried_result[o] = -1;
+      if (cycle >= window_from && cycle < window_to) window_tx_switched[o] += $countones(tx_data[o] ^ last_tx_data[o]);
+      last_tx_data[o] = tx_data[o];
       if (!tx_valid[o]) continue;
       vn = (o == PORT_LOCAL) ? 0 : int'(tx_vn[o]);
       if (trace) begin
@@ -848,6 +866,9 @@ class TileModel;
     int k;
     f = send_queue[port].pop();
     k = flits[f].packet;
+    if (virus && flits[f].index == 0) flits[f].data = virus_head(k, ~last_rx_data[port]);
+    else if (virus) flits[f].data = ~last_rx_data[port];
+    if (cycle >= window_from && cycle < window_to) window_inputs[port]++;
     rx_valid[port] = 1'b1;
     rx_vn[port] = 1'b0;
     rx_data[port] = flits[f].data;
@@ -885,10 +906,13 @@ class TileModel;
       for (int i = 0; i < TAGS && tag_busy[a.tag]; i++) a.tag = a.tag + 4'd1;
     end
     if (first_send[port] < 0) first_send[port] = cycle;
+    if (virus && a.packet >= 0) a.data = virus_answer(a.packet);
+    if (cycle >= window_from && cycle < window_to) window_inputs[port]++;
     rx_valid[port] = 1'b1;
     rx_vn[port] = !a.vn0;
     rx_data[port] = a.data;
     rx_side[port] = {(side_noise || a.vn0) ? 2'(random_word()) : 2'b11, a.tag};
+    if (virus) rx_side[port][SIDE_HEAD -: 2] = ~last_rx_side[port][SIDE_HEAD -: 2];
     if (trace) $display("[cycle %0d] in %s VN%0d tag %0d data %h", cycle, link_name(port), !a.vn0, a.tag, a.data);
     sender_credit[port][1]--;
     due[2 * port + 1].push(cycle + ((port == PORT_LOCAL) ? 1 : 2));
@@ -904,6 +928,29 @@ class TileModel;
       a.due = cycle + random_range(1, 40);
       answers[port].push(a);
     end
+  endfunction
+
+  // Head that switches every bit that its route, op and config fields leave free
+  function logic [FLIT_W-1:0] virus_head(input int k, input logic [FLIT_W-1:0] candidate);
+    logic [FLIT_W-1:0] data;
+    data = candidate;
+    data[MASK_LSB +: MASK_W] = route_mask(packets[k].in_port, packets[k].route, data[MASK_LSB +: MASK_W], tile_row, tile_col);
+    data[OP_LSB +: 2] = packets[k].op;
+    if (packets[k].op == OP_WRITE || packets[k].op == OP_READ) begin
+      data[ADDR_LSB +: ADDR_W] = packets[k].addr;
+      data[WDATA_LSB +: 32] = packets[k].wdata;
+    end
+    if (route_of(packets[k].in_port, data[MASK_LSB +: MASK_W], packets[k].op, tile_row, tile_col) != packets[k].route) begin
+      fail($sformatf("virus head of tag %0d lost its route %b", packets[k].tag, packets[k].route));
+    end
+    return data;
+  endfunction
+
+  // The first partial sum of a reduction sets every bit of each lane, and the next adds one, which
+  // carries through the whole lane back to zero
+  function logic [FLIT_W-1:0] virus_answer(input int k);
+    if ((packets[k].arrived & TO_LINKS) == '0) return '1;
+    return {LANES{LANE_W'(1)}};
   endfunction
 
   // A head with this tag has entered but not yet left, so whether its entry exists when a partial
@@ -925,8 +972,13 @@ class TileModel;
       logic can_request;
       int pick;
       int oldest;
-      rx_data[p] = random_flit();
-      rx_side[p] = 6'(random_word());
+      if (virus) begin
+        rx_data[p] = ~last_rx_data[p];
+        rx_side[p] = ~last_rx_side[p];
+      end else begin
+        rx_data[p] = random_flit();
+        rx_side[p] = 6'(random_word());
+      end
       if (!senders_on || cycle < sender_gate[p] || chance(sender_idle[p])) continue;
       can_request = p != PORT_LOCAL && send_queue[p].size() > 0 && sender_credit[p][0] > 0 && cycle != request_gap[p];
       pick = -1;
@@ -948,6 +1000,13 @@ class TileModel;
       end
       if (pick >= 0) send_answer(p, pick);
       else if (can_request) send_request(p);
+    end
+
+    // Count the bits that switched on each input
+    for (int p = 0; p < LINKS; p++) begin
+      if (cycle >= window_from && cycle < window_to) window_rx_switched[p] += $countones(rx_data[p] ^ last_rx_data[p]);
+      last_rx_data[p] = rx_data[p];
+      last_rx_side[p] = rx_side[p];
     end
   endfunction
 
@@ -1171,6 +1230,8 @@ class TileModel;
         entries_full = 0;
       end
       if (count == entries_peak) entries_full++;
+      if (count < entries_least) entries_least = count;
+      entries_total += count;
     end
   endfunction
 
@@ -1441,6 +1502,7 @@ class TileModel;
     note($sformatf("%0d packets, %0d results, %0d heads and %0d results timed, flits east %0d west %0d vert %0d local %0d",
                    packets.size(), results_seen, heads_checked, results_checked, link_flits[PORT_EAST],
                    link_flits[PORT_WEST], link_flits[PORT_VERT], link_flits[PORT_LOCAL]));
+    $display("FIGURE cycles %0d", cycle);
     if (failures == 0) begin
       $display("BENCH PASS");
       $finish;

@@ -134,6 +134,48 @@ package rtr_tile_tb_pkg;
     return route;
   endfunction
 
+  // Mask nearest to a candidate that gives a head the same output set. Every cluster that decides an
+  // output is named or cleared as the route needs, and the other bits keep the candidate's value.
+  function automatic logic [MASK_W-1:0] route_mask(input int in_port, input logic [ROUTE_W-1:0] route,
+                                                   input logic [MASK_W-1:0] candidate, input logic row,
+                                                   input logic [1:0] col);
+    logic [MASK_W-1:0] mask;
+    logic [CLUSTERS-1:0] group;
+    int own;
+    int other;
+    int first;
+    int group_output;
+    mask = candidate;
+    own = 4 * int'(row) + int'(col);
+    other = 4 * (1 - int'(row)) + int'(col);
+
+    // Own cluster and the other row's cluster of this column
+    if (!(route[PORT_LOCAL] || route[PORT_REG])) mask[4*own +: 4] = '0;
+    else if (mask[4*own +: 4] == '0) mask[4*own] = 1'b1;
+    if (in_port != PORT_VERT) begin
+      if (!route[PORT_VERT]) mask[4*other +: 4] = '0;
+      else if (mask[4*other +: 4] == '0) mask[4*other] = 1'b1;
+    end
+
+    // Clusters beyond the tile in the direction of travel
+    group = '0;
+    first = -1;
+    group_output = (in_port == PORT_WEST) ? PORT_EAST : PORT_WEST;
+    for (int n = 0; n < CLUSTERS; n++) begin
+      if ((in_port == PORT_WEST && (n % 4) > int'(col)) || (in_port == PORT_EAST && (n % 4) < int'(col))) begin
+        group[n] = 1'b1;
+        if (first < 0) first = n;
+      end
+    end
+    if (first >= 0) begin
+      for (int n = 0; n < CLUSTERS; n++) begin
+        if (group[n] && !route[group_output]) mask[4*n +: 4] = '0;
+      end
+      if (route[group_output] && (named_clusters(mask) & group) == '0) mask[4*first] = 1'b1;
+    end
+    return mask;
+  endfunction
+
   function automatic logic [FLIT_W-1:0] lane_sum(input logic [FLIT_W-1:0] a, input logic [FLIT_W-1:0] b);
     logic [FLIT_W-1:0] sum;
     for (int k = 0; k < LANES; k++) begin

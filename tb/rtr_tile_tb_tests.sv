@@ -1082,19 +1082,33 @@ class TileTests extends TileModel;
     return count;
   endfunction
 
-  // The schedule repeats every 18 cycles. West requests of seventeen flits go to east and local,
-  // east requests of seventeen flits go to west and vert, and a one-flit vert request to local
-  // fills the local output in the cycle in which the west stream gives way. Each stream leaves one
-  // cycle free on its input for a child's answer, and results leave in the gap that follows, when
-  // the bench hands out one VN1 credit. Children answer in the first cycle they can. An entry is
-  // then held 21 cycles by each west or east request and 4 by each vert request, and the phases
-  // below keep at most four in use at once. Phases count from the cycle in which a west head enters.
-  localparam int PERIOD = 18;
-  localparam int WEST_ANSWER = 17;
+  // The schedule repeats every 8 cycles, the shortest period at which the outputs stay full with
+  // four merge entries. West requests of seven flits go to east and local, east requests of seven
+  // flits go to west and vert, and a one-flit vert request to local fills the local output in the
+  // cycle in which the west stream gives way. Each stream leaves one cycle free on its input for a
+  // child's answer, and results leave in the gap that follows, when the bench hands out one VN1
+  // credit. Children answer in the first cycle they can. An entry is then held 11 cycles by each
+  // west or east request and 4 by each vert request, so two to four are in use in every cycle and
+  // all four in three cycles of each period. Phases count from the cycle in which a west head enters.
+  localparam int PERIOD = 8;
+  localparam int WEST_ANSWER = PERIOD - 1;
   localparam int EAST_ANSWER = 3;
-  localparam int EAST_HEAD = 14;
+  localparam int EAST_HEAD = PERIOD - 4;
   localparam int EAST_RESULTS = 0;
   localparam int WEST_VERT_RESULTS = 4;
+  localparam int SETTLE = 8 * PERIOD;
+  localparam int WINDOW = 150 * PERIOD;
+
+  // Share of the data bits that switched on each link
+  function string percent_of_links(input longint counts [LINKS], input int cycles, input int width);
+    string text;
+    text = "";
+    for (int o = 0; o < LINKS; o++) begin
+      text = {text, (o == 0) ? "" : ", ", $sformatf("%s %0.1f%%", link_name(o),
+                                                   100.0 * real'(counts[o]) / real'(cycles) / real'(width))};
+    end
+    return text;
+  endfunction
 
   task stream_window();
     int extra[$];
@@ -1102,15 +1116,16 @@ class TileTests extends TileModel;
     int base;
     int c;
     int phase;
-    int length;
     real lowest;
     real rate [LINKS];
-    length = 1600;
+    real input_rate [LINKS];
+    realtime from_ns;
+    realtime to_ns;
 
     note("bootstrap: fill the VN1 slots of every mesh neighbour");
     for (int o = 0; o < MESH_LINKS; o++) park_results(o);
 
-    // Hold the entries that the schedule does not need for the whole window
+    // Hold the entries beyond the four that the schedule fills, for a build with more of them
     for (int i = 4; i < merge_entries; i++) begin
       extra.push_back(new_packet(PORT_VERT, OP_REDUCE, own_mask(), 0));
       packets[extra[i - 4]].answer_held = 1'b1;
@@ -1123,21 +1138,22 @@ class TileTests extends TileModel;
       child_delay_max[p] = 1;
     end
 
-    note("streams from west and east with sixteen-flit payloads");
+    note($sformatf("power virus: streams from west and east with %0d-flit payloads, complemented link data", PERIOD - 2));
+    virus = 1'b1;
     start = cycle;
     base = start + 1 + PERIOD - EAST_HEAD;
-    window_from = start + 400;
-    window_to = start + length;
-    while (cycle < start + length) begin
+    window_from = base + SETTLE;
+    window_to = window_from + WINDOW;
+    while (cycle < window_to) begin
       c = cycle + 1;
       phase = (c - base + PERIOD) % PERIOD;
 
       // Keep both streams queued from their first head on
-      if (c >= base - PERIOD + EAST_HEAD && send_queue[PORT_EAST].size() < 17 && free_tags() > 2) begin
-        void'(new_packet(PORT_EAST, OP_REDUCE, west_mask() | other_row_mask(), 16));
+      if (c >= base - PERIOD + EAST_HEAD && send_queue[PORT_EAST].size() < PERIOD - 1 && free_tags() > 2) begin
+        void'(new_packet(PORT_EAST, OP_REDUCE, west_mask() | other_row_mask(), PERIOD - 2));
       end
-      if (c >= base && send_queue[PORT_WEST].size() < 17 && free_tags() > 2) begin
-        void'(new_packet(PORT_WEST, OP_REDUCE, east_mask() | own_mask(), 16));
+      if (c >= base && send_queue[PORT_WEST].size() < PERIOD - 1 && free_tags() > 2) begin
+        void'(new_packet(PORT_WEST, OP_REDUCE, east_mask() | own_mask(), PERIOD - 2));
       end
 
       // Free one input cycle of each stream for a child's answer
@@ -1154,9 +1170,14 @@ class TileTests extends TileModel;
         if (results_ready(PORT_VERT, c - 2) > 0) release_slot(PORT_VERT, 1, c);
       end
 
-      if (cycle == window_from) note("steady window opens");
+      if (cycle == window_from) begin
+        from_ns = $realtime;
+        note("steady window opens");
+      end
       tick();
     end
+    to_ns = $realtime;
+    virus = 1'b0;
     note("steady window closed, draining");
     for (int o = 0; o < MESH_LINKS; o++) hold_drain(o, 1, 1'b0);
     foreach (extra[i]) packets[extra[i]].answer_held = 1'b0;
@@ -1164,17 +1185,25 @@ class TileTests extends TileModel;
     calm_models();
     wait_quiet(5000, "workload streams");
 
-    // Report the lowest output and the merge entries in use
+    // Report the outputs, the inputs and the merge entries in use
     lowest = 2.0;
     for (int o = 0; o < LINKS; o++) begin
       rate[o] = real'(window_flits[o]) / real'(window_to - window_from);
+      input_rate[o] = real'(window_inputs[o]) / real'(window_to - window_from);
       if (rate[o] < lowest) lowest = rate[o];
     end
-    note($sformatf("flits per cycle in cycles %0d to %0d: east %0.3f, west %0.3f, vert %0.3f, local %0.3f",
-                   window_from, window_to, rate[PORT_EAST], rate[PORT_WEST], rate[PORT_VERT], rate[PORT_LOCAL]));
+    note($sformatf("virus window: cycles %0d to %0d, %0d cycles, %0.3f to %0.3f ns", window_from, window_to,
+                   window_to - window_from, from_ns, to_ns));
+    note($sformatf("flits per cycle in the window: east %0.3f, west %0.3f, vert %0.3f, local %0.3f",
+                   rate[PORT_EAST], rate[PORT_WEST], rate[PORT_VERT], rate[PORT_LOCAL]));
     note($sformatf("results among them: east %0d, west %0d, vert %0d", window_results[PORT_EAST],
                    window_results[PORT_WEST], window_results[PORT_VERT]));
-    note($sformatf("merge entries in use: at most %0d of %0d, all of them in %0d cycles", entries_peak, merge_entries,
+    note($sformatf("flits per cycle taken on the inputs: east %0.3f, west %0.3f, vert %0.3f, local %0.3f",
+                   input_rate[PORT_EAST], input_rate[PORT_WEST], input_rate[PORT_VERT], input_rate[PORT_LOCAL]));
+    note({"data bits switched per cycle on the inputs: ", percent_of_links(window_rx_switched, window_to - window_from, FLIT_W)});
+    note({"data bits switched per cycle on the outputs: ", percent_of_links(window_tx_switched, window_to - window_from, FLIT_W)});
+    note($sformatf("merge entries in use: %0d to %0d of %0d, mean %0.2f, all of them in %0d cycles", entries_least,
+                   entries_peak, merge_entries, real'(entries_total) / real'(window_to - window_from),
                    (entries_peak == merge_entries) ? entries_full : 0));
     for (int o = 0; o < MESH_LINKS; o++) begin
       if (window_results[o] == 0 || window_results[o] == window_flits[o]) begin
@@ -1182,7 +1211,12 @@ class TileTests extends TileModel;
       end
     end
     if (entries_peak != merge_entries) fail($sformatf("only %0d of %0d merge entries filled in the steady window", entries_peak, merge_entries));
+    if (entries_least < merge_entries - 2) begin
+      fail($sformatf("merge entries in use fell to %0d of %0d in the steady window", entries_least, merge_entries));
+    end
     $display("FIGURE port_flits_per_cycle %0.3f", lowest);
+    $display("FIGURE virus_from_ns %0.3f", from_ns);
+    $display("FIGURE virus_to_ns %0.3f", to_ns);
     if (lowest < 1.0) fail($sformatf("lowest output carried %0.3f flits per cycle in the steady window, expected 1.0", lowest));
   endtask
 
@@ -1217,6 +1251,9 @@ class TileTests extends TileModel;
       link_flits[o] = 0;
       window_flits[o] = 0;
       window_results[o] = 0;
+      window_inputs[o] = 0;
+      window_rx_switched[o] = 0;
+      window_tx_switched[o] = 0;
       for (int v = 0; v < 2; v++) received[o][v] = 0;
     end
     calm_models();

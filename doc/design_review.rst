@@ -6,12 +6,12 @@ and had only the requirements and the plan. They worked concrete cases through
 it (areas and pin counts against the floorplan, budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards) and reported
 only faults that they could show with a failing case. A second review of the
-plan added three cases (R1 to R3). The plan was fixed for each finding. The
-table gives each finding's failing case, its severity, the fix or the reason
-for none, and the test or run that covers it. The result column gives the
-outcome of that test or run on the design as it stands. BT and BF are the
-sign-off bench runs of the tile and the fabric, and T3, T6, T7, T8, F2, F3, F4 and
-F5 are runs of the run table.
+plan added three cases (R1 to R3), and DR9 was found on release 1.1. The
+plan was fixed for each finding. The table gives each finding's failing case,
+its severity, the fix or the reason for none, and the test or run that covers
+it. The result column gives the outcome of that test or run on the design as
+it stands. BT and BF are the sign-off bench runs of the tile and the fabric,
+and T3, T6, T7, T8, T11, F2, F3, F4, F5 and F13 are runs of the run table.
 
 Serious findings
 ----------------
@@ -66,9 +66,10 @@ Serious findings
        packets of k+1 flits (0.9 at nine flits).
      - Route compute runs on the arriving head and its result is stored with
        the flit, so every flit can leave in the cycle after its write.
-     - Tile bench ``test=workload`` (``port_flits_per_cycle``) and fabric
-       bench ``test=workload`` (``axis_beats_per_cycle``), both 1.0 with
-       sixteen-flit payloads back to back.
+     - Tile bench ``test=workload`` (``port_flits_per_cycle``, seven-flit
+       packets in the power-virus window) and fabric bench ``test=workload``
+       (``axis_beats_per_cycle``, sixteen-flit payloads back to back), both
+       1.0.
      - 1.000 and 1.00 (BT, BF).
    * - DR5
      - A 600 ps tile budget on the local port against 578 ps at the top left
@@ -77,14 +78,15 @@ Serious findings
        timing of F5 on T8 showed that it left out the trunk's OCV, and it is
        now 650 ps (578 + 67 + 5, specification, section Local port).
      - Tile timing at 650 ps; flat timing on every ``clusterN_*`` path at SS.
-     - Open. The tile meets its 650 ps budget with +1.5 ps of setup at SS and
-       +1.1 ps of hold at FF (T11, sign-off). Flat timing of F7 on T11 misses
-       cluster setup by up to 32.9 ps at SS: the top's root came about 30 ps
-       before the tiles, so the top's sign-off, whose cluster budgets count
-       from the root, kept hold buffers on the cluster strips that flat timing
-       does not need. The tile's Liberty views now carry derated input checks
-       (``runs/views_and_flat.rst``), which removed the 12 to 17 ps by which
-       the top read these inputs better than flat timing on F5.
+     - Met. The tile meets its 650 ps budget with +1.5 ps of setup at SS and
+       +1.1 ps of hold at FF (T11, sign-off). Flat timing of F13 on T11 meets
+       every cluster path with +15.7 ps of setup at SS and +6.3 ps of hold at
+       FF, once the top's clock tree levelled the root with the tiles. F7
+       missed cluster setup by up to 32.9 ps at SS, because its root came
+       about 30 ps before the tiles. The tile's Liberty views carry derated
+       input checks (``runs/views_and_flat.rst``), which removed the 12 to
+       17 ps by which the top read these inputs better than flat timing on
+       F5.
    * - DR6
      - A clock trunk tapped along the west edge gives about 210 ps between
        column 0 and column 3 at SS, and the root's registers at the entry sit
@@ -128,11 +130,27 @@ Serious findings
        1.25 times), and both rails' bump grids centred on the die.
      - The ``ir`` check at both levels with the bumps as sources; IR maps for
        both rails.
-     - Met. Tile 0.34% on VDD and 0.29% on VSS (T7). Top 0.58% on VDD and
-       0.80% on VSS, worst at the tiles' M7 pins (F4), after F3 read 6.9% and
-       5.9% in the edge strips and the row channel. M4 straps now run along
+     - Met at the power virus. Tile 0.630% on VDD and 0.644% on VSS (T11,
+       18.58 mW). Top 0.955% on VDD and 1.151% on VSS (F13, 155.85 mW), and
+       the sum at 1.25 times the power 1.981% and 2.244%. F3 read 6.9% and
+       5.9% in the edge strips and the row channel, so M4 straps run along
        those bands, tied to the rails by M3 straps
        (``doc/images/ir_rtr_fabric_*.png``).
+   * - DR9
+     - Release 1.1 signed off IR at the power of the whole ``workload`` run
+       (10.79 mW for the tile), of which only 1,200 of 1,982 cycles kept every
+       port busy, with random payloads and partial sums that switch a data bit
+       on about half the cycles. The tile's 0.434% VSS drop would reach its
+       0.7% share at about 1.6 times that power.
+     - A power virus in each level's ``workload`` run (specification, section
+       Power virus), whose window the power check reads through
+       ``FIGURE virus_from_ns`` and ``virus_to_ns``.
+     - Sign-off's ``power`` and ``ir`` at both levels on the virus window;
+       ``make ir-budget``; ``make virus-activity-tile`` and
+       ``virus-activity-fabric``, which fail on the old workload.
+     - Met. The tile draws 18.58 mW (T11) and reads 0.644% on VSS, within
+       0.7%. The old workload fails all nine of the tile's toggle-rate
+       minimums.
 
 Minor findings
 --------------
@@ -228,7 +246,5 @@ Second review
        0 ps and the 15 ps clock offset, before synthesis.
      - The tile's functional SDC and its hold timing; flat timing on every
        ``clusterN_*`` path.
-     - Pass. The tile meets hold at FF by 0.9 ps (T8), after four listed
-       threshold swaps on the five registers fed by ``local_rx_valid`` that
-       missed by 1.8 ps in T7. Flat timing meets hold on the cluster paths,
-       +2.6 ps at FF (F5).
+     - Pass. The tile meets hold at FF by 1.1 ps (T11, sign-off), and flat
+       timing meets hold on every cluster path by 6.3 ps at FF (F13).

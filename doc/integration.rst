@@ -80,11 +80,30 @@ Each bump is a 16 um square that covers two straps of its own net. The bumps
 above are those that ``flow/rtr_fabric/bumps.tcl`` (``make fabric-bumps``)
 places on F7's power grid. It feeds each bump's two straps at five points
 along 16 um, and the fabric's IR check reads these feed points from
-``signoff/rtr_fabric_bumps.toml``. With them the IR check of F7 read 0.485% on
-VDD (3.4 mV, over tile (0, 2)) and 0.668% on VSS (4.68 mV, over tile (1, 3)),
-against the top's share of 1.7%. If your bumps sit elsewhere, run the
+``signoff/rtr_fabric_bumps.toml``. If your bumps sit elsewhere, run the
 fabric's IR check again with your own feed points, because the drop at the top
 depends on a bump of each net near every tile.
+
+Plan the supply for the power virus of the specification (section Power
+virus), 155.85 mW at TT (F13 on T11): 18.58 mW in each of the eight tiles and
+7.21 mW in the top's own cells, which is 223 mA at 0.7 V. The specification's
+limit is 3% per rail at 1.25 times that power, 194.8 mW or 278 mA. The whole
+``workload`` run of release 1.1 gave 90.76 mW, so a supply sized from an
+average workload is too small. The static drop at the virus, with the bumps
+above as the only sources, is:
+
+====== ============ ============ ================= ========================
+rail   tile (T11)   top (F13)    sum at the virus  sum at 1.25 times
+====== ============ ============ ================= ========================
+limit  0.7%         1.7%         2.4%              3.0%
+VDD    0.630%       0.955%       1.585%            1.981%
+VSS    0.644%       1.151%       1.795%            2.244%
+====== ============ ============ ================= ========================
+
+The top's worst VDD drop (6.69 mV) is on an output buffer at the root's north
+edge, and its worst VSS drop (8.06 mV) over tile (1, 3). The tile's worst
+drops are at its east edge. The sums add the worst point of each level, so
+they bound the drop at any one pin from above.
 
 The VDD and VSS pins of the DEF also carry the ends of the lower grid layers
 (M1, M2, M4, M6 and M8) at the west and east edges. Connect the supply to the
@@ -271,7 +290,7 @@ Views
 ``make handoff`` writes the views of both levels into ``build/handoff`` and
 reads each one back with the tool that uses it. It copies the tile's views
 from ``build/rtr_tile/views``, which ``make tile-views`` writes from T11's
-final database, and writes the fabric's own from F7's final database. Each
+final database, and writes the fabric's own from F13's final database. Each
 Liberty view is written in an OpenROAD session that holds its corner alone,
 because with several corners loaded every view would get the slow
 clock-to-output delays. ``SHA256SUMS`` lists the checksum of every view, and

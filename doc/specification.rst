@@ -188,8 +188,10 @@ Its entry is held for the round trip to the farthest cluster, which is about
 30 cycles plus the payload plus the cluster's answer time *A*. With *E* entries
 the input holds one beat per cycle while *E* (*P* + 1) is at least 30 + *P* + *A*.
 With *E* = 4 (the value chosen, see `Size`_) and *A* = 8 cycles this needs
-*P* of at least 12 flits. The workload uses sixteen-flit payloads, which leaves
-margin for contention at the clusters. Shorter payloads run at
+*P* of at least 12 flits. The workload measures the rate with sixteen-flit
+payloads, which leaves margin for contention at the clusters. Its power virus
+uses 28 flits and answers after 60 cycles, so that every entry stays in use
+(see `Power virus`_). Shorter payloads run at
 *E* (*P* + 1) / (30 + *P* + *A*) beats per cycle.
 
 Clocks, reset, test and modes
@@ -439,6 +441,132 @@ bumps on the same grid offset by 25 um in both axes, so each rail has bumps
 near every edge. Each bump feeds the M9 straps within a 16 um square centred on
 it.
 
+Power virus
+~~~~~~~~~~~
+
+Static IR drop is signed off at the power of a power virus, the stimulus that
+gives the most switching the architecture allows. Each level's ``workload``
+bench run contains one, after its throughput measurement, and prints the
+window in which it runs as ``FIGURE virus_from_ns`` and ``FIGURE
+virus_to_ns``. The sign-off power check of each level reads only that window.
+The statement of work describes the virus with random payloads. A random word
+switches half of its bits on average and a complemented one all of them, so
+the virus below draws more than random payloads would. The tile's old
+workload, with random payloads and every port busy, drew 11.82 mW in its
+steady window against 18.58 mW at this virus (T11).
+
+At the tile, the virus holds every output at one flit per cycle on both
+virtual networks, for 1,200 cycles:
+
+* West requests of six payload flits go east and local, east requests of six
+  go west and vertical, and a one-flit vertical request to local fills the
+  cycle in which the west stream gives way. The schedule repeats every 8
+  cycles, the shortest period at which four merge entries keep every output
+  full. Two to four entries are in use in every cycle, all four in 450 of the
+  1,200.
+* Every input that the bench drives, ``local_rx`` included, carries in each
+  cycle the complement of its previous data and sideband, in idle cycles too.
+  Heads keep their route, op and tag fields, and every other mask bit follows
+  the complement.
+* The first partial sum of each reduction is all ones in every lane and each
+  later one is 1, so every entry goes from zero to all ones and back, and the
+  adder that resolves the entry's sum and carry words carries the full 32 bits.
+
+At the top, the virus streams 40 descriptors of 28 payload flits to every
+cluster on both rows, at one ``s_axis`` beat per cycle with
+``m_axis_tready`` held high, for 1,045 cycles. Each beat is the complement of
+the one before it in every bit that the descriptor format leaves free (127.6 of
+128 bits a beat), and the mask alternates between ``32'h5555_5555`` and
+``32'haaaa_aaaa``, so it still names every cluster. Each cluster answers 60
+cycles after the tail, and alternates between a value and its complement
+(clusters 0 to 2 send 0 and all ones, cluster 3 ``32'hffff_fffc`` and 3,
+clusters 4 to 6 all ones and 0, cluster 7 7 and ``32'hffff_fff8``). The tiles
+of columns 0 to 2 then add a small value to all ones, the root adds
+``32'hffff_fffc`` and 4, and its result adder carries from bit 3 to bit 31.
+The results alternate between 0 and ``32'hffff_fff8``. The payload length and
+the answer time are chosen so that every merge entry is in use: the root holds
+3.8 of its four descriptors on average, and the tiles of column 3 hold all four
+entries in 144 of the 1,045 cycles. Sixteen-flit payloads give the top 0.26 mW
+more of its own power, but their entries never fill in column 3.
+
+No legal traffic switches more, for these reasons. An output carries at most
+one flit per cycle, and the complement switches every free bit of an input in
+every cycle. A port writes its three slots of a virtual network in turn, so a
+slot register loads at most once in three cycles. The local input carries one
+partial sum for each reduction that names the cluster, and the vertical input
+of a tile feeds only the local output, which the west stream already fills, so
+both take 0.25 flits per cycle. A result is the sum of its children, so it
+alternates with the flits around it only as far as the sums allow, and the
+east and west outputs switch 75% of their bits. At the top, every partial sum
+is one flit for a whole descriptor, so the clusters' links and the root's
+adders switch once in 29 cycles.
+
+Some logic stays quiet by design. Clock gates hold every slot that is not
+being written, the register nodes see no access, ``scan_en`` is low, the
+skid registers of the root's ports never load because neither stream stalls,
+and the vertical links at the top carry nothing because split descriptors
+never turn. At the tile 25.6% of the flip-flops switch in an average virus
+cycle, and 28.2% of the data registers. At the root the figures are 15.7% and
+17.6%. The tile's workload of release 1.1 gave 14.5% and 15.8% in its steady
+window, with random payloads.
+
+You can run ``make virus-activity-tile`` and ``make virus-activity-fabric`` to
+read these rates from the last sign-off run of each level. The script fails when
+the run was not limited to the virus window, or when a rate is below the
+minimum in this table. The toggle rate counts the transitions of a register's
+output per clock cycle, and an adder's output is read at the D pins of the
+registers that it loads, because the adder cells carry no names after
+synthesis.
+
+=================================== ======= ============
+registers                           minimum T11 and F13
+=================================== ======= ============
+tile, all flip-flops                0.25    0.256
+tile, data registers                0.27    0.282
+tile, crossbar output registers     0.85    0.873
+tile, east and west input buffers   0.24    0.249
+tile, vertical input buffer         0.16    0.166
+tile, local input buffer            0.32    0.331
+tile, merge adders                  0.09    0.101
+root, all flip-flops                0.15    0.157
+root, data registers                0.17    0.176
+root, parser and row link outputs   0.95    0.993
+root, descriptor input              0.45    0.497
+root, merge and result adders       0.01    0.011
+=================================== ======= ============
+
+Power at the virus
+~~~~~~~~~~~~~~~~~~
+
+The table compares the virus window with the whole ``workload`` run of release
+1.1, both at TT from sign-off's power check. The top counts every tile at the
+tile's own power, so its total is eight tiles and its own cells.
+
+==================== ============= ========== ============= ==========
+mW                   tile, 1.1     tile,      top's own     top's own,
+                     whole run     virus      cells, 1.1    virus
+==================== ============= ========== ============= ==========
+clock                1.97          2.12       1.54          1.66
+sequential           4.37          6.68       1.31          2.01
+combinational        4.46          9.77       1.58          3.54
+leakage              0.06          0.06       0.03          0.03
+total                10.79         18.58      4.42          7.21
+window (ns)          1,762         1,067      1,952         929
+==================== ============= ========== ============= ==========
+
+The fabric draws 155.85 mW at the virus, eight tiles at 18.58 mW and 7.21 mW
+of its own, against 90.76 mW in release 1.1. By unit the tile draws 6.11 mW in
+the crossbar and its output registers (32.9%), 2.58 mW in each of the east
+and west input buffers, 2.46 mW in the merge unit, 1.66 mW in the vertical
+and 1.58 mW in the local input buffer, 1.07 mW in the clock tree, reset and
+scan, 0.41 mW in the register node and 0.13 mW in the switch allocator. Logic
+cells are counted with the unit of the nearest register. At the top, the
+descriptor parser and row link outputs draw 1.89 mW and the descriptor input
+1.33 mW, and the clock tree and link buffers 3.45 mW.
+
+IR drop
+~~~~~~~
+
 The static drop limit is 3% per rail at 1.25 times the power-virus power. Drop
 scales with current, so at the measured power the limit is 3 / 1.25 = 2.4%. It
 is shared as 0.7% inside the tile (from its M7 pins) and 1.7% at the top (from
@@ -452,57 +580,32 @@ adds them and scales the sum to 1.25 times the power. It fails when a report
 is missing or cannot be read, when the top's run drew the tiles at another
 power than the tile's own run, or when a drop is over its limit. The sum of two
 worst drops is an upper bound, because the tile's worst point need not lie in
-the tile where the top reads its worst. The figures below are for T11 (tile,
-10.79 mW) and F11 (top, 90.85 mW with each tile at 10.79 mW), in % of the
-0.7 V supply; F7 read the same drops to the last digit. T8 and F5 gave
-0.915% and 1.086% at the measured power.
+the tile where the top reads its worst. The figures below are for T11 and F13
+at the virus (tile 18.58 mW, top 155.85 mW), in % of the 0.7 V supply.
+Release 1.1 read 0.419% and 0.434% in the tile and 0.485% and 0.668% at the top
+at its whole-run power.
 
 ======== ========= ======== =============== ======================
-rail     tile, T11 top, F11 sum at measured sum at 1.25 x power
+rail     tile, T11 top, F13 sum at measured sum at 1.25 x power
 ======== ========= ======== =============== ======================
 limit    0.7       1.7      2.4             3.0
-VDD      0.419     0.485    0.905           1.131
-VSS      0.434     0.668    1.102           1.378
+VDD      0.630     0.955    1.585           1.981
+VSS      0.644     1.151    1.795           2.244
 ======== ========= ======== =============== ======================
 
-The tile's drop follows strap density more than power. On T8 its worst VDD drop,
-2.35 mV at (85.7, 76.4) um, lies in the top two rows of the north edge, where
-the local port's VN1 input slots (``u_local_buffer``) sit with their hold
-buffers, input and output buffers and clock buffers. Every pin that drops at least 90% as
-much lies between x 84.1 and 96.6 um. The next spots, of 2.03 mV, lie on the
-same edge near x 25 um and on the west edge at y 17.6 um. Of the 2,648 VDD
-pins that drop more than half the worst, 1,876 lie in the 5.04 um band above
-the last VDD M6 strap (y 72.18 um). That band draws 2.19 mW per 1000 um2
-against 1.49 for the whole core, and between 1.9 and 3.6 in every 5.4 um
-column from x 17 to 98 um. Its VDD current runs along the rails to an M5 strap
-and then up to 4.8 um along M5 to that M6 strap before it reaches an M7 pin.
-Under the dense M5 span the band's columns read at most 1.2 to 1.7 mV, and
-just outside it 2.0 to 2.35 mV at a similar power density. The worst pin lies
-in the first 5.4 um M5 gap east of the dense span, 5.2 um from the nearest
-VDD M7 pin, which is close to the largest distance of 5.4 um. VSS has an M6
-strap on the edge itself (y 77.19 um), so the same band reads a mean of
-0.55 mV on VSS against 1.17 mV on VDD. The worst VSS spots (2.01 mV at
-(111.7, 58.3) um and 1.96 mV on the west edge) are BUFx12f drivers of the
-crossbar's link clocks, about 10 uW each, in the sparse grid of the east and
-west input buffers.
-
-On T11 the worst drops moved to the east edge: 2.93 mV (0.419%) on VDD at
-(114.5, 64.0) um and 3.04 mV on VSS at (114.5, 63.7) um. T11 has 59 clock
-buffers where T8 had 808, and its window stages put SLVT cells along the
-local port, so the two layouts draw current differently. The east-edge spot
-has not been read cell by cell.
-
-The dense span in the middle (x 28.6 to 82.6 um, y 18.2 to 56.0 um) draws only
-1.04 mW per 1000 um2 and reads at most 1.04 mV on VDD. The crossbar takes 53%
-of its power and the merge unit 14%. In the power-virus run the merge unit
-draws 6.1% of the tile's power from 40% of its cells, and the crossbar's output
-registers sit at their ports, so neither concentrates current in the middle.
-The denser straps therefore belong along the north edge. A VDD M6 strap on the
-core's north edge, as VSS has, and the 2.7 um M5 pitch over the local port's
-extent (x 17 to 98 um) would serve the hot spot, and the east and west input
-buffers, at about 2.0 mW per 1000 um2, come next. T8's grid is kept,
-because the tile is within half of its 0.7%. No IR run was made with a changed
-grid, so the gain of such a change has not been measured.
+The tile's worst drops sit on its east and north edges. On VSS the 10 um
+squares along the east edge read up to 4.50 mV and those along the north edge
+up to 4.31 mV, against at most 1.95 mV along the west and south edges and
+1.17 mV under the denser straps in the middle. The worst pin is an output
+buffer of ``east_tx_data`` at (114.5, 63.7) um, 4.41 mV on VDD and 4.50 mV on
+VSS. The 5.4 um strap pitch leaves the last M5 pair of each rail 5.2 um inside
+the east edge of the core and the last M6 pair 4.8 um inside the north edge,
+while the first pairs sit 0.3 um from the west and south edges, so the rails
+along those two edges reach a strap only through up to 5 um of M1 and M2. A
+pair of straps on each of the east and north edges is the change to make if the
+tile's share is ever short. At the top, the worst VDD drop is on an output
+buffer at the root's north edge, (77.0, 173.3) um, and the worst VSS drop is
+over tile (1, 3).
 
 Size
 ----

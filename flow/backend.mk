@@ -82,7 +82,7 @@ $(TILE_WINDOW)/edits_1.tcl $(TILE_WINDOW)/edits_2.tcl $(TILE_WINDOW)/edits_3.tcl
 	THREADS=$(TILE_BACKEND_THREADS) flow/rtr_tile/window.sh $(TILE_BUILD)/6_3_closure.odb $(TILE_WINDOW) > $(TILE_BUILD)/logs/6_4_plan.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/6_4_plan.log; exit 1; }
 	@grep "^window_plan: round\|^window: final" $(TILE_BUILD)/logs/6_4_plan.log
 
-$(eval $(call tile_stamp,6_4_window,$(foreach round,1 2 3,$(TILE_WINDOW)/edits_$(round).tcl) flow/rtr_tile/eco.tcl $(TILE_BACKEND_INPUTS)))
+$(eval $(call tile_stamp,6_4_window,$(foreach round,1 2 3,$(TILE_WINDOW)/edits_$(round).tcl) $(TILE_BUILD)/6_3_closure.odb flow/rtr_tile/eco.tcl $(TILE_BACKEND_INPUTS)))
 $(TILE_BUILD)/6_4_window.odb: $(TILE_BUILD)/stamps/6_4_window.sha256
 	$(call tile_backend_run,$(TILE_BUILD),6_4_window,flow/rtr_tile/eco.tcl,$(TILE_WINDOW_ENV))
 	@cat $(TILE_BUILD)/reports/6_eco_summary.txt
@@ -119,7 +119,7 @@ $(TILE_HOLD)/edits_1.tcl $(TILE_HOLD)/edits_2.tcl $(TILE_HOLD)/edits_3.tcl &: $(
 TILE_HOLD_ENV = TILE_BUILD=$(TILE_BUILD) TILE_ECO_BUILD=$(TILE_BUILD) ECO_PARASITICS=$(TILE_HOLD) \
   ECO_EDITS="$$(ls $(TILE_HOLD)/edits_*.tcl)" ECO_ROUNDS=0 ECO_SOURCE=$(TILE_BUILD)/6_5_swap.odb \
   ECO_TARGET=$(TILE_BUILD)/6_6_hold.odb
-$(eval $(call tile_stamp,6_6_hold,$(foreach round,1 2 3,$(TILE_HOLD)/edits_$(round).tcl) flow/rtr_tile/eco.tcl $(TILE_BACKEND_INPUTS)))
+$(eval $(call tile_stamp,6_6_hold,$(foreach round,1 2 3,$(TILE_HOLD)/edits_$(round).tcl) $(TILE_BUILD)/6_5_swap.odb flow/rtr_tile/eco.tcl $(TILE_BACKEND_INPUTS)))
 $(TILE_BUILD)/6_6_hold.odb: $(TILE_BUILD)/stamps/6_6_hold.sha256
 	@if grep -qvh '^\(#.*\)\?$$' $(TILE_HOLD)/edits_*.tcl; then \
 	  $(MAKE) --no-print-directory tile-hold-eco; \

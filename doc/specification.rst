@@ -602,8 +602,9 @@ VSS. The 5.4 um strap pitch leaves the last M5 pair of each rail 5.2 um inside
 the east edge of the core and the last M6 pair 4.8 um inside the north edge,
 while the first pairs sit 0.3 um from the west and south edges, so the rails
 along those two edges reach a strap only through up to 5 um of M1 and M2. A
-pair of straps on each of the east and north edges is the change to make if the
-tile's share is ever short. At the top, the worst VDD drop is on an output
+trial build with one more pair on each of those edges (T12) read 0.310% on VDD
+and 0.357% on VSS at the same power, half of T11's drop, and is the change to
+make when the tile is next closed (``runs/power_virus.rst``). At the top, the worst VDD drop is on an output
 buffer at the root's north edge, (77.0, 173.3) um, and the worst VSS drop is
 over tile (1, 3).
 

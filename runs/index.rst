@@ -21,6 +21,7 @@ T8    tile    4         final   +0.7     0         +0.9      0        0     4,73
 T9    tile    4         swap    +1.0     0         -1.6      0        0     4,382.3      Routing and closure of the tile
 T10   tile    4         final   +1.2     0         +1.3      0        0     4,385.0      Routing and closure of the tile
 T11   tile    4         final   +1.5     0         +1.1      0        0     4,385.0      Routing and closure of the tile
+T12   tile    4         final   +1.3     0         -1.9      0        0     4,387.2      Power virus and IR drop at it
 F1    fabric  6         place   -606     n/a       n/a      n/a      n/a   n/a          First synthesis of the fabric top
 F2    fabric  4         place   +43.8    0         +0.1      n/a      n/a   2,204        First synthesis of the fabric top
 F3    fabric  4         final   -34.8    n/a       +2.6      0        0     2,454.8      Clock tree and routing of the fabric
@@ -72,3 +73,15 @@ slew swap written from the extracted session). Release run 1.1
 (``runs/release_1.1.rst``) rebuilt T11 and F13 byte for byte from an empty
 ``build/`` and passed both sign-offs and every own check, the mutant proofs
 too.
+
+T12 is a trial of the tile's power grid with one more strap pair on the
+east edge (M5) and on the north edge (M6) of the core, built from T11's
+floorplan with the flow of ``43182a6`` by ``make tile-final tile-views``
+and judged by sign-off's ``timing``, ``power`` and ``ir`` checks alone. At
+the power virus its drop is 0.310% on VDD and 0.357% on VSS, against
+T11's 0.630% and 0.644%; its setup slack is +1.3 ps and it misses output
+hold at FF by 1.9 ps on two ``east_tx_data`` outputs. Both levels meet
+their IR shares on T11, so T12 was not taken further. The power and IR
+runs at the virus (``runs/power_virus.rst``) are sign-off runs on T11 and
+F13 and have rows of their own there.
+

@@ -131,7 +131,7 @@ Serious findings
      - The ``ir`` check at both levels with the bumps as sources; IR maps for
        both rails.
      - Met at the power virus. Tile 0.630% on VDD and 0.644% on VSS (T11,
-       18.58 mW). Top 0.955% on VDD and 1.151% on VSS (F13, 155.85 mW), and
+       18.58 mW). Top 0.955% on VDD and 1.151% on VSS (F13, 155.84 mW), and
        the sum at 1.25 times the power 1.981% and 2.244%. F3 read 6.9% and
        5.9% in the edge strips and the row channel, so M4 straps run along
        those bands, tied to the rails by M3 straps

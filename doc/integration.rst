@@ -85,7 +85,7 @@ fabric's IR check again with your own feed points, because the drop at the top
 depends on a bump of each net near every tile.
 
 Plan the supply for the power virus of the specification (section Power
-virus), 155.85 mW at TT (F13 on T11): 18.58 mW in each of the eight tiles and
+virus), 155.84 mW at TT (F13 on T11): 18.58 mW in each of the eight tiles and
 7.21 mW in the top's own cells, which is 223 mA at 0.7 V. The specification's
 limit is 3% per rail at 1.25 times that power, 194.8 mW or 278 mA. The whole
 ``workload`` run of release 1.1 gave 90.76 mW, so a supply sized from an

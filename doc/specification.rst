@@ -538,8 +538,8 @@ root, merge and result adders       0.01    0.011
 Power at the virus
 ~~~~~~~~~~~~~~~~~~
 
-The table compares the virus window with the whole ``workload`` run of release
-1.1, both at TT from sign-off's power check. The top counts every tile at the
+The table compares the virus window of release run 1.2 with the whole
+``workload`` run of release 1.1, both at TT from sign-off's power check. The top counts every tile at the
 tile's own power, so its total is eight tiles and its own cells.
 
 ==================== ============= ========== ============= ==========
@@ -554,7 +554,7 @@ total                10.79         18.58      4.42          7.21
 window (ns)          1,762         1,067      1,952         929
 ==================== ============= ========== ============= ==========
 
-The fabric draws 155.85 mW at the virus, eight tiles at 18.58 mW and 7.21 mW
+The fabric draws 155.84 mW at the virus, eight tiles at 18.58 mW and 7.21 mW
 of its own, against 90.76 mW in release 1.1. By unit the tile draws 6.11 mW in
 the crossbar and its output registers (32.9%), 2.58 mW in each of the east
 and west input buffers, 2.46 mW in the merge unit, 1.66 mW in the vertical
@@ -581,7 +581,8 @@ is missing or cannot be read, when the top's run drew the tiles at another
 power than the tile's own run, or when a drop is over its limit. The sum of two
 worst drops is an upper bound, because the tile's worst point need not lie in
 the tile where the top reads its worst. The figures below are for T11 and F13
-at the virus (tile 18.58 mW, top 155.85 mW), in % of the 0.7 V supply.
+at the virus (tile 18.58 mW, top 155.84 mW) in release run 1.2, in % of the
+0.7 V supply.
 Release 1.1 read 0.419% and 0.434% in the tile and 0.485% and 0.668% at the top
 at its whole-run power.
 

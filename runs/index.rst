@@ -22,7 +22,7 @@ T9    tile    4         swap    +1.0     0         -1.6      0        0     4,38
 T10   tile    4         final   +1.2     0         +1.3      0        0     4,385.0      Routing and closure of the tile
 T11   tile    4         final   +1.5     0         +1.1      0        0     4,385.0      Routing and closure of the tile
 T12   tile    4         final   +1.3     0         -1.9      0        0     4,387.2      Power virus and IR drop at it
-F1    fabric  6         place   -606     n/a       n/a      n/a      n/a   n/a          First synthesis of the fabric top
+F1    fabric  6         place   -606     n/a       n/a       n/a      n/a   n/a          First synthesis of the fabric top
 F2    fabric  4         place   +43.8    0         +0.1      n/a      n/a   2,204        First synthesis of the fabric top
 F3    fabric  4         final   -34.8    n/a       +2.6      0        0     2,454.8      Clock tree and routing of the fabric
 F4    fabric  4         final   -23.1    -3.634    +0.1      0        0     2,538.6      Clock tree and routing of the fabric
@@ -72,7 +72,9 @@ also gives its two stopped trials (a root tapped through four pads, and a
 slew swap written from the extracted session). Release run 1.1
 (``runs/release_1.1.rst``) rebuilt T11 and F13 byte for byte from an empty
 ``build/`` and passed both sign-offs and every own check, the mutant proofs
-too.
+too. Release run 1.2 (``runs/release_1.2.rst``, ``234b40b``) rebuilt them
+again with the power-virus benches and passed both sign-offs and every own
+check with power and IR taken at the virus.
 
 T12 is a trial of the tile's power grid with one more strap pair on the
 east edge (M5) and on the north edge (M6) of the core, built from T11's

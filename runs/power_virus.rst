@@ -55,7 +55,10 @@ old bench prints no window. P3 ran from a copy of the top's configuration with
 ``macro_mw.rtr_tile = 18.58``, since the top reads each tile's power from the
 tile's last recorded sign-off run, which was still release 1.1's.
 
-Summed at 1.25 times the power, the drops are 1.981% on VDD and 2.244% on VSS,
+Release run 1.2 (``runs/release_1.2.rst``) read the same drops on its
+rebuilt T11 and F13, and 155.84 mW at the top, where its tile run's
+18.579 mW replaced P3's 18.58. Summed at 1.25 times the power, the drops are
+1.981% on VDD and 2.244% on VSS,
 against 3%. Each level stays within its share (0.7% tile, 1.7% top), so the
 grid was not changed.
 

@@ -10,21 +10,20 @@ way back, so the global buffer gets one result per descriptor. One router tile,
 `rtr_tile`, is hardened and placed eight times as a two-by-four mesh, and the
 top, `rtr_fabric`, holds the root unit at the west end.
 
-Both levels are signed off on F13, the top built on the tile T11: `SIGNOFF
-PASS` at the tile (27 checks) and at the top (30 checks), with flat timing
-across both levels, skew, scan shift, the four-state reset simulation,
-layout figures, the IR budget, the views against flat timing and the
-hand-off passing on the same build. The top's flow now balances its routed
-clock: the root's registers, which the top's port budgets count from, sit
-within 1.5 ps of the tiles' at SS and FF in flat timing, where the release
-run of 1.0 (`runs/release_1.0.rst`, commit `e68a4b7`) had them 8.7 ps late
-at FF and missed flat hold by 4.5 ps. The top's global placement now repeats
-exactly: release run 1.1 (`runs/release_1.1.rst`), one `make signoff` from
-a clean checkout with an empty `build/` (3 hours 1 minute; started at
-`284e7f3` and moved forward to `7687e1d` before the top's final stage, as
-its record says), rebuilt T11 and F13 with the same DEF and database byte for
-byte and passed both sign-offs and every own check. `signoff/pending` is
-empty. The RTL is frozen at commit
+Both levels are signed off on F13, the top built on the tile T11, at the
+power virus of the specification: `SIGNOFF PASS` at the tile (27 checks) and
+at the top (30 checks) in release run 1.2 (`runs/release_1.2.rst`), one `make
+signoff` from a clean checkout of commit `234b40b` with an empty `build/`
+(3 hours 5 minutes), with flat timing across both levels, skew, scan shift, the
+four-state reset simulation, layout figures, the IR budget, the power-virus
+toggle rates, the views against flat timing and the hand-off passing on the
+same build. Sign-off now takes power over the power-virus window of each
+level's workload run (specification, section Power virus): the tile draws
+18.58 mW and the fabric 155.84 mW at TT, against 10.79 mW and 90.76 mW over
+the whole runs of release 1.1 (`runs/release_1.1.rst`). At that power the
+static drop is 0.630% on VDD and 0.644% on VSS inside the tile and 0.955% and
+1.151% at the top, 1.981% and 2.244% summed at 1.25 times the power, against
+the limit of 3%. `signoff/pending` is empty. The RTL is frozen at commit
 `cdffb8b` (`runs/rtl_freeze.rst`).
 
 ## Targets and results
@@ -32,9 +31,9 @@ empty. The RTL is frozen at commit
 Figures name the run that made them (the run table is `runs/index.rst`; T11
 is the routed tile and F13 the routed top built on it). Slacks are
 sign-off's, one corner a session with its own extracted parasitics. The
-figures of T11 come from the build of commit `6f1cc4c` (flow), and those of
-F13 from the build of commit `7687e1d` (flow) on T11, with the records and
-checks committed after them.
+layouts of T11 come from the flow of commit `6f1cc4c`, and those of F13 from
+the flow of commit `7687e1d` on T11; release run 1.2 at `234b40b` rebuilt
+both and gives every figure below, power and IR at the virus included.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -51,8 +50,9 @@ checks committed after them.
 | tile outline | about 3:2; die at most 9,650 um2 | core 113.7 x 75.9 um (1.50); die 9,038 um2 | T11 |
 | top channels | at most 10 um; die at most 96,300 um2 | 9.88 um; die 523.0 x 173.9 um, 90,947 um2 | F13 |
 | SLVT share | at most 28% | tile 10.4%, top 6.6% | T11, F13 |
-| power, workload run at TT | | tile 10.79 mW, fabric 90.76 mW | T11, F13 |
-| static IR drop per rail | 0.7% tile, 1.7% top, 3% summed at 1.25 times the power | tile 0.419% VDD, 0.434% VSS; top 0.485% VDD, 0.668% VSS; summed at 1.25 times 1.131% and 1.378% | T11, F13 |
+| power, power-virus window at TT | | tile 18.58 mW; fabric 155.84 mW (eight tiles and 7.21 mW of its own) | T11, F13 |
+| static IR drop per rail at the virus | 0.7% tile, 1.7% top, 3% summed at 1.25 times the power | tile 0.630% VDD, 0.644% VSS; top 0.955% VDD, 1.151% VSS; summed at 1.25 times 1.981% and 2.244% | T11, F13 |
+| power-virus toggle rates | specification, section Power virus | tile: 25.6% of flip-flops and 28.2% of data registers a cycle; root: 15.7% and 17.6% | T11, F13 |
 | DRC and LVS | none | deck and LVS pass at both levels | T11, F13 |
 
 IR drop maps of both rails are in `doc/images/ir_*.png`, drawn by
@@ -74,7 +74,10 @@ FF view and the trunk's clock slew, so that they agree with flat timing
 proven equal to the design at their level's ports (`runs/mutant_proofs.rst`).
 Scan shift through all 34 chains and the four-state reset simulation pass on
 the final netlists of T11 and F13, and `make handoff` wrote the 21 views of
-both levels from T11 and F13 and read each back.
+both levels from T11 and F13 and read each back. Each level's workload run
+ends with a power virus whose window sign-off's power check reads, and
+`make virus-activity-tile` and `virus-activity-fabric` hold its toggle rates
+to the specification's minimums (`runs/power_virus.rst`).
 
 `signoff/pending` is empty. Open, without a row:
 
@@ -87,6 +90,14 @@ both levels from T11 and F13 and read each back.
   stage reports the arrivals without acting on them.
 - The fabric's views are written with an ideal edge on `clk`
   (`doc/integration.rst`, section Views).
+- The tile's drop at the virus (0.644% on VSS) is close to its 0.7% share.
+  It is worst along the east and north edges of the core, which the strap
+  pitch leaves without a strap. A trial tile with one more strap pair on
+  each of those edges (T12) halved it to 0.310% and 0.357%, but missed
+  output hold by 1.9 ps and was not taken further (`runs/power_virus.rst`).
+- The top counts each tile at the tile bench's virus power, which bounds the
+  tiles' power in the top's own virus from above. Glitch power is not counted
+  at either level.
 
 ## Tools
 
@@ -122,12 +133,13 @@ minutes) and `make pictures`.
 and four-state reset on the final netlists (`gatecheck-*`), flat timing and
 skew across the hierarchy (`flat-timing`, `clock-skew`), layout figures
 (`layout-figures-*`), the IR maps and the two levels' summed drop (`ir-maps`,
-`ir-budget`), the views against flat timing (`view-difference`) and the
-mutant proofs (`mutant-proofs`). Once the tile is final, its sign-off and
+`ir-budget`), the power-virus toggle rates (`virus-activity-*`), the views
+against flat timing (`view-difference`) and the mutant proofs
+(`mutant-proofs`). Once the tile is final, its sign-off and
 its own checks run beside the top's layout; once the top is final, its
 sign-off, the hand-off views and the checks across both levels run side by
-side. Release run 1.1 took 3 hours 1 minute (10,864 s) from an empty
-`build/` on this machine's 15 cores (`runs/release_1.1.rst`).
+side. Release run 1.2 took 3 hours 5 minutes (11,098 s) from an empty
+`build/` on this machine's 15 cores (`runs/release_1.2.rst`).
 
 ## Layout of the repository
 

@@ -28,7 +28,7 @@ TILE_WINDOW_ENV = TILE_BUILD=$(TILE_BUILD) TILE_ECO_BUILD=$(TILE_BUILD) ECO_PARA
   ECO_EDITS="$$(ls $(TILE_WINDOW)/edits_*.tcl)" ECO_ROUNDS=0 ECO_SOURCE=$(TILE_BUILD)/6_3_closure.odb \
   ECO_TARGET=$(TILE_BUILD)/6_4_window.odb
 
-TILE_BACKEND_INPUTS := flow/common/platform.tcl flow/common/libraries.tcl flow/common/checks.tcl \
+TILE_BACKEND_INPUTS := flow/common/platform.tcl flow/common/libraries.tcl flow/common/checks.tcl flow/common/decap.tcl \
   flow/common/parasitics.tcl flow/common/routing.tcl flow/rtr_tile/settings.tcl constraints/rtr_tile_flow.sdc
 
 # Run one back-end stage into its folder's log

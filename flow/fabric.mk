@@ -13,7 +13,7 @@ TILE_ABSTRACT_SDC ?= constraints/rtr_tile_func.sdc
 
 FABRIC_RTL := rtl/rtr_pkg.sv $(filter-out rtl/rtr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FABRIC_ENV = FABRIC_BUILD=$(FABRIC_BUILD) TILE_ABSTRACT=$(TILE_ABSTRACT) TILE_REPORTS=$(TILE_REPORTS) THREADS=$(FABRIC_THREADS)
-FABRIC_SETUP = flow/common/platform.tcl flow/common/checks.tcl flow/rtr_fabric/settings.tcl flow/rtr_fabric/load.tcl
+FABRIC_SETUP = flow/common/platform.tcl flow/common/checks.tcl flow/common/decap.tcl flow/rtr_fabric/settings.tcl flow/rtr_fabric/load.tcl
 FABRIC_SDC = constraints/rtr_fabric_flow.sdc constraints/rtr_fabric_func.sdc
 FABRIC_TILE_VIEWS = $(TILE_ABSTRACT)/rtr_tile.lef $(foreach corner,SS TT FF,$(TILE_ABSTRACT)/rtr_tile_$(corner).lib)
 FABRIC_OPENROAD = $(FABRIC_ENV) openroad -no_init -exit -log
@@ -68,13 +68,13 @@ $(FABRIC_BUILD)/bumps.toml: $(FABRIC_BUILD)/stamps/bumps.sha256
 	$(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/bumps.log flow/rtr_fabric/bumps.tcl
 
 # Placement
-$(eval $(call fabric_stamp,5_place,$(FABRIC_BUILD)/4_pdn.odb flow/rtr_fabric/place.tcl flow/common/parasitics.tcl $(FABRIC_SETUP) $(FABRIC_SDC)))
+$(eval $(call fabric_stamp,5_place,$(FABRIC_BUILD)/4_pdn.odb flow/rtr_fabric/place.tcl flow/common/spares.tcl flow/common/parasitics.tcl $(FABRIC_SETUP) $(FABRIC_SDC)))
 $(FABRIC_BUILD)/5_place.odb: $(FABRIC_BUILD)/stamps/5_place.sha256
 	$(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/5_place.log flow/rtr_fabric/place.tcl
 
 $(eval $(call fabric_stamp,placement_picture,$(FABRIC_BUILD)/5_place.odb flow/rtr_fabric/picture.tcl))
 $(FABRIC_BUILD)/reports/placement.png: $(FABRIC_BUILD)/stamps/placement_picture.sha256
-	QT_QPA_PLATFORM=offscreen $(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/picture.log flow/rtr_fabric/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(FABRIC_ENV) openroad -no_init -no_splash -gui -log $(FABRIC_BUILD)/logs/picture.log flow/rtr_fabric/picture.tcl
 
 # Clock tree, routing and final layout
 # The root's branch leaves the trunk where the cluster ports' windows are

@@ -28,7 +28,7 @@ $(eval $(call tile_stamp,1_synth,$(TILE_RTL) $(TILE_COMMON) flow/rtr_tile/synth.
 $(eval $(call tile_stamp,2_floorplan,$(TILE_BUILD)/1_synth.v $(TILE_OPENROAD) flow/common/lefs.tcl flow/rtr_tile/floorplan.tcl))
 $(eval $(call tile_stamp,3_pdn,$(TILE_BUILD)/2_floorplan.odb $(TILE_OPENROAD) flow/rtr_tile/pdn.tcl))
 $(eval $(call tile_stamp,4_scan,$(TILE_BUILD)/3_pdn.odb $(TILE_OPENROAD) flow/rtr_tile/scan.tcl))
-$(eval $(call tile_stamp,5_place,$(TILE_BUILD)/4_scan.odb $(TILE_OPENROAD) flow/common/parasitics.tcl flow/rtr_tile/stitch.tcl flow/rtr_tile/place.tcl))
+$(eval $(call tile_stamp,5_place,$(TILE_BUILD)/4_scan.odb $(TILE_OPENROAD) flow/common/parasitics.tcl flow/common/spares.tcl flow/rtr_tile/stitch.tcl flow/rtr_tile/place.tcl))
 $(eval $(call tile_stamp,5_place_report,$(TILE_BUILD)/5_place.odb $(TILE_OPENROAD) flow/common/parasitics.tcl flow/rtr_tile/report.tcl))
 $(eval $(call tile_stamp,5_place_picture,$(TILE_BUILD)/5_place.odb flow/rtr_tile/picture.tcl))
 

@@ -263,12 +263,47 @@ def source_port(net):
         net = next(term for term in inst.getITerms() if term.isInputSignal()).getNet()
 
 
+def tied_spare(inst):
+    """Return whether a spare cell has every input on a tie cell and every output open."""
+    if not inst.getName().startswith("spare_") or inst.getMaster().getType() == "CORE_TIELOW":
+        return False
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        net = iterm.getNet()
+        if iterm.isOutputSignal():
+            if net is not None:
+                return False
+        elif net is None:
+            return False
+        else:
+            drivers = [term for term in net.getITerms() if term.isOutputSignal()]
+            if len(drivers) != 1 or drivers[0].getInst().getMaster().getType() != "CORE_TIELOW":
+                return False
+    return True
+
+
+def check_spares(block, settings):
+    print("check_floorplan: spare cells")
+    named = [inst for inst in block.getInsts()
+             if inst.getName().startswith("spare_") and inst.getMaster().getType() != "CORE_TIELOW"]
+    columns, rows = (int(value) for value in settings.get("spare_grid", "0 0").split())
+    groups = {inst.getName().rsplit("_", 1)[0] for inst in named}
+    judge(len(groups) == columns * rows and named, f"{len(groups)} spare groups on a {columns} by {rows} grid")
+    loose = [inst.getName() for inst in named if not tied_spare(inst)]
+    judge(not loose, f"{len(named)} spare cells with every input tied low and every output open {loose[:5]}")
+    moved = [inst.getName() for inst in named if inst.getPlacementStatus() != "FIRM"]
+    judge(not moved, f"spare cells fixed in place {moved[:5]}")
+
+
 def check_scan(block):
     print("check_floorplan: scan")
-    plain = [inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("DFF")]
-    judge(not plain, f"every flop is a scan flop ({len(plain)} plain)")
+    plain = [inst.getName() for inst in block.getInsts()
+             if inst.getMaster().getName().startswith("DFF") and not tied_spare(inst)]
+    judge(not plain, f"every flop but the spares is a scan flop ({len(plain)} plain)")
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
-    gates = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("ICG")]
+    gates = [inst for inst in block.getInsts()
+             if inst.getMaster().getName().startswith("ICG") and not tied_spare(inst)]
     off_enable = [inst.getName() for inst in flops + gates
                   if source_port(inst.findITerm("SE").getNet()) != ("scan_en", 0)]
     judge(not off_enable, f"SE of {len(flops)} flops and {len(gates)} clock gates on scan_en {off_enable[:5]}")
@@ -335,6 +370,7 @@ def main():
         unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
         judge(not unplaced, f"every instance placed {unplaced[:5]}")
         check_scan(block)
+        check_spares(block, read_settings(arguments.settings))
         check_flavours(block)
     else:
         print("check_floorplan: note chains and flavours are judged once placed")

@@ -284,6 +284,8 @@ proc flat_load {kind} {
   # the gates keep both edges with their test enable unknown.
   set gate_enables {}
   foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+    # Leave out the spare clock gates, whose inputs are tied low
+    if {[string match *spare_* [get_full_name $cell]]} continue
     lappend gate_enables [$cell find_pin SE]
   }
   set held 0

@@ -21,6 +21,18 @@ def plain(name):
     return name.replace("\\", "")
 
 
+def tied_spare(inst):
+    """Return whether a spare flop has its clock and data tied low and its output open."""
+    if not inst.getName().startswith("spare_"):
+        return False
+    for pin in ("CLK", "D"):
+        net = inst.findITerm(pin).getNet()
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()] if net else []
+        if len(drivers) != 1 or drivers[0].getInst().getMaster().getType() != "CORE_TIELOW":
+            return False
+    return inst.findITerm("QN").getNet() is None
+
+
 def pass_through(master_name):
     """Return the inversion of a buffer or inverter, or None for any other cell."""
     if master_name.startswith(INVERTERS):
@@ -143,14 +155,19 @@ def main():
     # Count the scan flops and the flops that no chain can reach
     problems = []
     scan_flops = set()
+    spares = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.getName().startswith("SDFH"):
             scan_flops.add(inst.getName())
         elif master.isSequential() and not master.isBlock() and not master.getName().startswith("ICG"):
-            problems.append(f"{plain(inst.getName())} ({master.getName()}) is no scan flop")
+            if tied_spare(inst):
+                spares += 1
+            else:
+                problems.append(f"{plain(inst.getName())} ({master.getName()}) is no scan flop")
     tiles = sorted(inst.getName() for inst in block.getInsts() if inst.getMaster().isBlock())
-    print(f"scan_chains: {len(scan_flops)} scan flops of the block's own, {len(tiles)} tiles")
+    print(f"scan_chains: {len(scan_flops)} scan flops of the block's own, {spares} tied spare flops on no chain, "
+          f"{len(tiles)} tiles")
 
     # Trace every chain
     chains = sorted(int(re.match(r"scan_in\[(\d+)\]", bterm.getName()).group(1))

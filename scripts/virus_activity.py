@@ -307,7 +307,7 @@ def fabric_units(block, picture_units):
     seeds, unnamed = {}, []
     for inst in cells:
         name = plain(inst.getName())
-        if picture_units.CLOCK_NAMES.match(name):
+        if picture_units.CLOCK_NAMES.match(name) or name.startswith("spare_"):
             continue
         unit = fabric_register_unit(name)
         if unit is None:
@@ -356,12 +356,14 @@ def assign_units(folder, level, instances):
         labels = list(FABRIC_UNITS)
     labels.append((OTHER, "clock tree, reset, scan and link buffers" if level == "fabric" else "clock tree, reset and scan"))
 
-    # Place the tiles, fill, taps and tie cells
+    # Place the tiles, fill, taps, tie cells and spares
     unit_of, flops, macros = {}, set(), []
     for inst in block.getInsts():
         name = plain(inst.getName())
         master = inst.getMaster()
-        if inst in cell_units:
+        if name.startswith("spare_"):
+            unit_of[name] = PHYSICAL
+        elif inst in cell_units:
             unit_of[name] = cell_units[inst]
             if master.isSequential() and not master.getName().startswith("ICG"):
                 flops.add(name)
@@ -371,7 +373,7 @@ def assign_units(folder, level, instances):
             labels.append((name, f"{master.getName()} macro"))
         else:
             unit_of[name] = PHYSICAL
-    labels.append((PHYSICAL, "fill, taps and tie cells"))
+    labels.append((PHYSICAL, "fill, decaps, taps, tie cells and spares"))
 
     # Hold the database to the power report
     missing = sorted(set(instances) - set(unit_of))

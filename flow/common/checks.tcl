@@ -24,8 +24,29 @@ proc read_constraints {sdc} {
 # through a scratch file in the given folder.
 proc check_constraints {{scratch build}} {
   puts "check: timing setup"
-  if {![check_setup -verbose]} {
-    error "check: check_setup found unconstrained ports, endpoints or clocks"
+  utl::redirectStringBegin
+  set clean [check_setup -verbose]
+  set log [utl::redirectStringEnd]
+  puts -nonewline $log
+  if {!$clean} {
+    # Pass the spare flops' clock pins, which are tied low
+    set section ""
+    set spares 0
+    set others 0
+    foreach line [split $log "\n"] {
+      if {[regexp {^Warning: There (?:is|are) \d+ (.+)\.$} $line -> section]} continue
+      set item [string trim $line]
+      if {$item eq ""} continue
+      if {$section eq "unclocked register/latch pins" && [regexp {^spare_\w+/CLK$} $item]} {
+        incr spares
+      } else {
+        incr others
+      }
+    }
+    if {$others > 0 || $spares == 0} {
+      error "check: check_setup found unconstrained ports, endpoints or clocks"
+    }
+    puts "check: $spares unclocked pins are the spare flops' tied clocks"
   }
   set written $scratch/constraints_[pid].sdc
   write_sdc -no_timestamp $written

@@ -182,6 +182,38 @@ set total [tcl::mathop::+ {*}$lengths]
 judge [expr {$total == $flops}] "chains hold $total of the top's $flops flops"
 judge [expr {abs([lindex $lengths 0] - [lindex $lengths 1]) <= 1}] "chains balanced ([join $lengths { and }] flops)"
 
+# Check the spare cells
+# Every input of a spare is on its group's tie cell and every output is open.
+set groups {}
+set spares 0
+set loose {}
+set moved {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [[$inst getMaster] getType] eq "CORE_TIELOW"} continue
+  incr spares
+  dict set groups [regsub {_\d+$} [$inst getName] {}] 1
+  if {[$inst getPlacementStatus] ne "FIRM"} { lappend moved [$inst getName] }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} { lappend loose [$inst getName] }
+      continue
+    }
+    set tied 0
+    if {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [[[$other getInst] getMaster] getType] eq "CORE_TIELOW"} { set tied 1 }
+      }
+    }
+    if {!$tied} { lappend loose [$inst getName] }
+  }
+}
+set expected [expr {$spare_root_groups + $spare_channel_groups}]
+judge [expr {[dict size $groups] == $expected && $spares > 0}] "[dict size $groups] spare groups, expected $expected"
+judge [expr {[llength $loose] == 0}] "$spares spare cells with every input tied low and every output open [lrange [lsort -unique $loose] 0 4]"
+judge [expr {[llength $moved] == 0}] "spare cells fixed in place [lrange $moved 0 4]"
+
 # Fail on any miss
 if {$misses > 0} {
   error "check: $misses misses"

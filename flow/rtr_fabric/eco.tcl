@@ -2,6 +2,9 @@
 
 source flow/rtr_fabric/load.tcl
 read_db $build/6_2_route.odb
+
+# Take the decaps out, so that the repairs find the empty sites
+remove_fillers
 set_dont_use $dont_use_cells
 set started [clock seconds]
 set reports $build/reports
@@ -73,13 +76,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
 
-# Repair slew, then setup by sizing, then hold
-# Setup repair only sizes and swaps cells, because its buffering needs
-# global routes that a routed database read from disk lacks (RSZ-0074). The
-# margins cover the second routing below, which routes every signal net
-# again from the same placement.
+# Repair slew, then hold
+# The resizer's setup moves crash on this database read from disk (SIGSEGV
+# in addDirtyNet under swapMaster, F14t), so setup is left to the cluster
+# input plan after this stage, where the top's tightest setup lies. The hold
+# margin covers the second routing below, which routes every signal net again
+# from the same placement.
 repair_design -slew_margin 15
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 puts "eco: after the repairs"
 report_worst_slack -max
@@ -129,7 +132,7 @@ set cleared [remove_signal_wires]
 puts "eco: removed the wires of $cleared nets"
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $reports/6_3_eco_congestion.rpt -verbose
-global_connect
+insert_decaps $block $decap_hot $decap_share $reports/6_3_eco_decaps.txt
 check_supplies
 detailed_route -output_drc $reports/6_3_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
 set markers 0

@@ -13,6 +13,14 @@ read_constraints constraints/rtr_fabric_flow.sdc
 source flow/common/parasitics.tcl
 set_propagated_clock [all_clocks]
 
+# Take out the route stage's M4 blockages
+set m4 [[ord::get_db_tech] findLayer M4]
+foreach obstruction [$block getObstructions] {
+  if {[[$obstruction getBBox] getTechLayer] eq $m4} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 # Fill the empty sites
 set fillers {}
 foreach vt {RVT LVT SLVT} {

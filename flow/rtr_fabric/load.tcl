@@ -3,6 +3,7 @@
 source flow/common/platform.tcl
 source flow/rtr_fabric/settings.tcl
 source flow/common/checks.tcl
+source flow/common/decap.tcl
 
 set build $::env(FABRIC_BUILD)
 set tile_views $::env(TILE_ABSTRACT)

@@ -1,6 +1,7 @@
 # Fabric placement
 
 source flow/rtr_fabric/load.tcl
+source flow/common/spares.tcl
 read_db $build/4_pdn.odb
 
 # Keep repair to the cells that the tile uses
@@ -13,6 +14,38 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
+
+# Place the spare cells first
+# Groups stand in a line up the root column and along the channel between
+# the tile rows, where the vertical links and the clock trunk run. The
+# channels between tile columns have no rows. The first legalization moves
+# each spare to its nearest legal site, since the grid's straps bar some
+# sites to the cells that use M2, and they are fixed again after it.
+set lefts {}
+set rights {}
+set bottoms {}
+set tops {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend lefts [$box xMin]
+  lappend rights [$box xMax]
+  lappend bottoms [$box yMin]
+  lappend tops [$box yMax]
+}
+set root_right [ord::dbu_to_microns [tcl::mathfunc::min {*}$lefts]]
+set channel_right [ord::dbu_to_microns [tcl::mathfunc::max {*}$rights]]
+set channel_y [ord::dbu_to_microns [expr {([lindex [lsort -integer $tops] 0] + [lindex [lsort -integer $bottoms] end]) / 2}]]
+set die_height [ord::dbu_to_microns [$die dy]]
+set groups {}
+for {set index 0} {$index < $spare_root_groups} {incr index} {
+  lappend groups root$index [expr {$root_right / 2}] [expr {($index + 0.5) * $die_height / $spare_root_groups}]
+}
+set step [expr {($channel_right - $root_right) / $spare_channel_groups}]
+for {set index 0} {$index < $spare_channel_groups} {incr index} {
+  lappend groups chan$index [expr {$root_right + ($index + 0.5) * $step}] $channel_y
+}
+place_spares $block $groups $spare_flavour
 
 # Place the top's own cells
 # Global placement runs on one thread, so that a rebuild repeats it exactly:
@@ -154,7 +187,17 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_[dict get $vt_suffix 
 # Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+    lappend spares $inst
+  }
+}
 detailed_placement
+foreach inst $spares {
+  $inst setPlacementStatus FIRM
+}
 puts "place: design repair done"
 
 # Repair setup at the slow corner

@@ -13,6 +13,40 @@ source flow/common/parasitics.tcl
 set_propagated_clock [all_clocks]
 set_fabric_routing_layers
 
+# Keep the routing out of the gap inside each M4 strap pair
+# The one track between a band's VDD and VSS straps passes the M3 to M4 via
+# pads of the grid. F14's first build put the clock trunk's branch to the root
+# on it, where its double spacing sent it down to M2 sixty times, and the root
+# came 64 ps late. The blockages are taken out again before the final layout.
+set block [ord::get_db_block]
+set m4 [[ord::get_db_tech] findLayer M4]
+set straps {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m4 && [$box getWireShapeType] eq "STRIPE"} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set widest_gap [ord::microns_to_dbu 0.3]
+set gaps 0
+foreach lower $straps {
+  lassign $lower low_left low_bottom low_right low_top
+  foreach upper $straps {
+    lassign $upper up_left up_bottom up_right up_top
+    set left [expr {max($low_left, $up_left)}]
+    set right [expr {min($low_right, $up_right)}]
+    set gap [expr {$up_bottom - $low_top}]
+    if {$gap > 0 && $gap <= $widest_gap && $right > $left} {
+      odb::dbObstruction_create $block $m4 $left $low_top $right $up_bottom
+      incr gaps
+    }
+  }
+}
+puts "route: blocked M4 in $gaps gaps between strap pairs"
+
 # Route globally
 puts "route: global routing"
 pin_access
@@ -50,6 +84,9 @@ puts "route: windows after repair: [window_text [windows global_routing]]"
 # The ASAP7 technology and cell LEFs carry no antenna rules, so there is
 # nothing for repair_antennas to meet.
 check_antennas
+
+# Fill with decaps ahead of detailed routing
+insert_decaps [ord::get_db_block] $decap_hot $decap_share $reports/6_2_decaps.txt
 
 # Route in detail
 puts "route: detailed routing"

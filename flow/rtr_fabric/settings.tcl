@@ -33,6 +33,16 @@ set cut_pitch_m8_m9 0.114
 set bump_pitch 50.0
 set bump_size 16.0
 
+# Spare cells
+set spare_root_groups 6
+set spare_channel_groups 8
+set spare_flavour L
+
+# Decap fill
+# A decap leaks a few pW, so every empty site that one fits takes one.
+set decap_hot {u_root.*}
+set decap_share 1.0
+
 # Placement
 set min_routing_layer M2
 set max_routing_layer M7

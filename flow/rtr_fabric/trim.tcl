@@ -2,6 +2,11 @@
 
 source flow/rtr_fabric/load.tcl
 read_db $::env(TRIM_SOURCE)
+
+# Take the decaps out, so that repair and legalization find the empty sites
+# Without removals the placement stays, and the same fill of the same gaps
+# puts back the decaps that the routing was made with.
+remove_fillers
 set started [clock seconds]
 set reports $build/reports
 set block [ord::get_db_block]
@@ -31,6 +36,7 @@ foreach name $window_removals {
 # An empty list would make remove_buffers strip every buffer of the top, the
 # clock tree too, and swaps alone keep every wire.
 if {[llength $window_removals] == 0} {
+  insert_decaps $block $decap_hot $decap_share $reports/6_4_trim_decaps.txt
   write_db $::env(TRIM_TARGET)
   set summary [open $reports/6_4_trim_summary.txt w]
   puts $summary "hold buffers removed 0, threshold swaps only, routing kept"
@@ -70,7 +76,7 @@ repair_design -slew_margin 15
 detailed_placement
 check_placement -verbose
 global_route -congestion_iterations 100 -congestion_report_file $reports/6_4_trim_congestion_repair.rpt -verbose
-global_connect
+insert_decaps $block $decap_hot $decap_share $reports/6_4_trim_decaps.txt
 check_supplies
 detailed_route -output_drc $reports/6_4_trim_drc.rpt -drc_report_iter_step 10 -verbose 1
 set markers 0

@@ -33,6 +33,7 @@ proc clone_clock_gates {limit master_name} {
     if {![string match ICG* [$master getName]]} continue
     set output [$inst findITerm GCLK]
     set net [$output getNet]
+    if {$net eq "NULL"} continue
     set sinks {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue

@@ -3,6 +3,7 @@
 source flow/common/platform.tcl
 source flow/common/libraries.tcl
 source flow/common/checks.tcl
+source flow/common/decap.tcl
 source flow/rtr_tile/settings.tcl
 set_thread_count $::env(THREADS)
 set started [clock seconds]
@@ -134,7 +135,7 @@ puts "eco: removed the wires of $cleared nets"
 
 # Route again
 global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
-global_connect
+insert_decaps $block $decap_hot $decap_share $reports/6_eco_decaps.txt
 check_supplies
 detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
 set markers 0

@@ -54,6 +54,16 @@ puts [format "pdn: %d extra M5 straps from x %.3f, %d extra M6 straps from y %.3
 add_pdn_stripe -grid tile -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_first -number_of_straps $m5_count
 add_pdn_stripe -grid tile -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_first -number_of_straps $m6_count
 
+# Add a pair at the east and north edges
+# The regular pitch leaves the last M5 pair 5.2 um inside the east edge and
+# the last M6 pair 4.8 um inside the north edge. One more pair on each sits
+# as far inside those edges as the first pairs do at the west and south.
+set m5_east [expr {$core_width - $m5_offset - 2 * $m5_width - $m5_spacing}]
+set m6_north [expr {$core_height - $m6_offset - 2 * $m6_width - $m6_spacing}]
+puts [format "pdn: edge M5 pair at x %.3f, edge M6 pair at y %.3f" $m5_east $m6_north]
+add_pdn_stripe -grid tile -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_east -number_of_straps 1
+add_pdn_stripe -grid tile -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_north -number_of_straps 1
+
 # Add the M7 straps that carry the tile's supply pins
 lassign $strap_m7 m7_width m7_spacing m7_pitch
 add_pdn_stripe -grid tile -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]

@@ -14,6 +14,7 @@ gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
+select -type Inst -name spare_* -highlight 0
 save_image -area $area -width 1600 $build/reports/$::env(TILE_STAGE)_cells.png
 puts "picture: wrote $build/reports/$::env(TILE_STAGE)_cells.png"
 

@@ -15,6 +15,7 @@ FONT = "DejaVu-Sans"
 PAPER = "#ffffff"
 INK = "#000000"
 OTHER = ("other", "clock tree, reset and scan", "#c8c8c8")
+SPARE = ("spare", "spare cells, tied off", "#ff00ff")
 UNITS = [
     ("u_east_buffer", "east input buffer", "#4e79a7"),
     ("u_west_buffer", "west input buffer", "#76b7b2"),
@@ -147,7 +148,7 @@ def assign_units(block):
     sum_tag_width = len(sum_tags) // len(SUM_TAG_PORTS)
     seeds, unnamed = {}, []
     for inst in cells:
-        if CLOCK_NAMES.match(inst.getName()):
+        if CLOCK_NAMES.match(inst.getName()) or inst.getName().startswith("spare_"):
             continue
         unit = register_unit(inst.getName(), sum_tag_width)
         if unit is None:
@@ -171,7 +172,9 @@ def assign_units(block):
     feeding, feeding_distance = nearest_units(cells, seeds, pins, downstream=False)
     unit_of = {}
     for inst in cells:
-        if CLOCK_NAMES.match(inst.getName()):
+        if inst.getName().startswith("spare_"):
+            unit_of[inst] = "spare"
+        elif CLOCK_NAMES.match(inst.getName()):
             unit_of[inst] = "other"
         elif inst in fed and (inst not in feeding or fed_distance[inst] <= feeding_distance[inst]):
             unit_of[inst] = fed[inst]
@@ -254,10 +257,13 @@ def draw(block, unit_of, out_path, width_px):
     # Draw the cells by unit
     colours = {prefix: colour for prefix, label, colour in UNITS}
     colours["other"] = OTHER[2]
+    colours["spare"] = SPARE[2]
     by_unit = collections.defaultdict(list)
     for inst, unit in unit_of.items():
         by_unit[unit].append(inst)
     for unit, insts in by_unit.items():
+        if unit == "spare":
+            continue
         commands.append(f"fill {colours[unit]}")
         for inst in insts:
             box = inst.getBBox()
@@ -270,6 +276,12 @@ def draw(block, unit_of, out_path, width_px):
         for wire in found[layer]:
             commands.append(box_of(*wire, least=1.0))
     commands.append("fill-opacity 1")
+
+    # Draw the spare cells over the straps
+    commands.append(f"fill {colours['spare']}")
+    for inst in by_unit["spare"]:
+        box = inst.getBBox()
+        commands.append(box_of(box.xMin(), box.yMin(), box.xMax(), box.yMax(), least=2.0))
 
     # Draw the die and the pins
     commands += ["fill none", "stroke #808080", "stroke-width 1",
@@ -300,14 +312,14 @@ def draw(block, unit_of, out_path, width_px):
     legend_left = 2 * margin + map_width + 10
     row = margin + 8
     counts = collections.Counter(unit_of.values())
-    legend = UNITS + [OTHER]
+    legend = UNITS + [OTHER] + ([SPARE] if counts["spare"] else [])
     text = [(legend_left, row, 0, f"{block.getName()}, {die_width:.1f} x {die_height:.1f} um", 15)]
     row += 26
     text.append((legend_left, row, 0, "Cells by unit", 15))
     row += 16
     for prefix, label, colour in legend:
         commands += [f"fill {colour}", f"rectangle {legend_left},{row} {legend_left + 22},{row + 16}"]
-        if prefix == "other":
+        if prefix in ("other", "spare"):
             name, detail = label, f"{counts[prefix]:,} cells"
         else:
             name, detail = prefix, f"{label}, {counts[prefix]:,} cells"
@@ -331,7 +343,7 @@ def draw(block, unit_of, out_path, width_px):
     row += 14
     for line in ("Black marks are pins. Logic cells take the unit",
                  "of the nearest register that they feed or that",
-                 "feeds them. Fillers and taps are not drawn."):
+                 "feeds them. Fillers, decaps and taps are not drawn."):
         text.append((legend_left, row, 0, line, 11))
         row += 15
 

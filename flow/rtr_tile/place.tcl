@@ -3,6 +3,7 @@
 source flow/common/platform.tcl
 source flow/common/libraries.tcl
 source flow/common/checks.tcl
+source flow/common/spares.tcl
 source flow/rtr_tile/settings.tcl
 set_thread_count 8
 
@@ -19,6 +20,21 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # Without a limit, repair_design drives scan_en and other wide nets through
 # chains of buffers that each split off a few loads, 15 deep on scan_en.
 set_max_fanout $max_fanout [current_design]
+
+# Place the spare cells first
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set micron [$block getDbUnitsPerMicron]
+lassign $spare_grid columns rows
+set groups {}
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    lappend groups [format g%d%d $row $column] \
+      [expr {([$core xMin] + ($column + 0.5) * [$core dx] / $columns) / $micron}] \
+      [expr {([$core yMin] + ($row + 0.5) * [$core dy] / $rows) / $micron}]
+  }
+}
+place_spares $block $groups $spare_flavour
 
 # Place globally, driven by timing and routability
 global_placement -timing_driven -routability_driven -density $placement_density

@@ -3,6 +3,7 @@
 source flow/common/platform.tcl
 source flow/common/libraries.tcl
 source flow/common/checks.tcl
+source flow/common/decap.tcl
 source flow/rtr_tile/settings.tcl
 set_thread_count $::env(THREADS)
 set started [clock seconds]
@@ -60,6 +61,9 @@ report_worst_slack -min
 # nothing for repair_antennas to meet.
 check_antennas
 
+# Fill with decaps ahead of detailed routing
+insert_decaps [ord::get_db_block] $decap_hot $decap_share $reports/6_2_decaps.txt
+
 # Route in detail
 puts "route: detailed routing"
 detailed_route -output_drc $reports/6_2_route_drc.rpt \
@@ -94,6 +98,7 @@ set cells 0
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
   if {[$master getType] ne "CORE_WELLTAP"} { incr cells }
 }

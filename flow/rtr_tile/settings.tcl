@@ -44,6 +44,18 @@ set gate_clone_master ICGx4_ASAP7_75t_L
 set clock_sink_cluster {30 60}
 set clock_gate_cluster {8 40}
 
+# Spare cells
+# A 5 by 4 grid of groups over the core leaves every point within 15 um of
+# a group's centre.
+set spare_grid {5 4}
+set spare_flavour L
+
+# Decap fill
+# Decaps go first next to the registers that switch most under the power
+# virus, the crossbar's and the east and west input buffers'.
+set decap_hot {u_crossbar.* u_east_buffer.* u_west_buffer.*}
+set decap_share 1.0
+
 # Placement
 set min_routing_layer M2
 set max_routing_layer M6

@@ -221,6 +221,22 @@ def main():
                     buffers.append(load)
                     taken_slow[load] = taken_slow.get(load, 0.0) + BUFFER_SLOW
                     gained += BUFFER_FAST
+
+        # Buffer the path's own input of a cell with the SLVT buffer
+        # This comes last, where no swap or RVT buffer fits. The buffer drives
+        # that one pin, so its room is the pin's own setup, which can be ample
+        # where the cell's other inputs bind setup (an output port's buffer,
+        # or a gate that also takes a tight input path).
+        if gained < need and not args.swaps_only and need - gained <= SHORT_BUFFER_FAST:
+            choices = [(slow_inputs[cell[4]] - taken_slow.get(cell[4], 0.0), cell[4]) for cell in cells
+                       if cell[4] in slow_inputs and cell[4] not in buffers and cell[4] not in short_buffers]
+            if choices:
+                room, load = max(choices)
+                if room - lost - SHORT_BUFFER_SLOW >= args.margin:
+                    short_buffers.append(load)
+                    taken_slow[load] = taken_slow.get(load, 0.0) + SHORT_BUFFER_SLOW
+                    gained += SHORT_BUFFER_FAST
+
         if gained < need:
             unresolved.append(f"hold {endpoint} {slack:.1f} ps, {gained:.1f} ps found, "
                               f"{late - lost:.1f} ps of setup left")

@@ -75,6 +75,19 @@ module SDFHx4_ASAP7_75t_R (output QN, input D, input SE, input SI, input CLK);
   asap7_scan_flop core (.QN(QN), .D(D), .SE(SE), .SI(SI), .CLK(CLK));
 endmodule
 
+// Plain flops, as the spare cells use, with the scan input held off
+module DFFHQNx1_ASAP7_75t_R (output QN, input D, input CLK);
+  asap7_scan_flop core (.QN(QN), .D(D), .SE(1'b0), .SI(1'b0), .CLK(CLK));
+endmodule
+
+module DFFHQNx2_ASAP7_75t_R (output QN, input D, input CLK);
+  asap7_scan_flop core (.QN(QN), .D(D), .SE(1'b0), .SI(1'b0), .CLK(CLK));
+endmodule
+
+module DFFHQNx3_ASAP7_75t_R (output QN, input D, input CLK);
+  asap7_scan_flop core (.QN(QN), .D(D), .SE(1'b0), .SI(1'b0), .CLK(CLK));
+endmodule
+
 module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
   asap7_clock_gate core (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
 endmodule

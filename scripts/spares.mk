@@ -1,0 +1,79 @@
+# Spare cells in the final DEFs
+
+SHELL := /bin/bash
+PYTHON ?= python3
+TILE_BUILD ?= build/rtr_tile
+FABRIC_BUILD ?= build/rtr_fabric
+SPARES_BUILD ?= build/spares
+SPARES_INPUTS = tests/cases/spares
+SPARES_CASES ?= $(SPARES_BUILD)/cases
+
+spares = $(PYTHON) scripts/spares.py $(1)
+
+# Commas in a pattern must be passed to call through a variable.
+spares_comma := ,
+
+.PHONY: spares-tile spares-fabric spares-cases
+
+spares-tile:
+	$(call spares,report --def $(TILE_BUILD)/6_final.def --out $(TILE_BUILD)/reports/spares.txt)
+
+spares-fabric:
+	$(call spares,report --def $(FABRIC_BUILD)/6_final.def --out $(FABRIC_BUILD)/reports/spares.txt)
+
+# Good case
+# good.def has 14 spares and 3 tie cells in groups g1 to g3, and spare_g1_2
+# is in use. The nearest free NAND2 to (5, 5) um are g1_3, then g2_2 at
+# 12.555 um and g3_1 at 12.599 um, so the order also checks the distances.
+spares_check = grep -q "$(2)" $(1) || { echo "spares: $(1) lacks '$(2)'"; exit 1; }
+spares_nearest = awk '/^instance/ {listed = 1; next} listed {printf "%s ", $$1}' $(1)
+
+# Cases meant to fail
+# Each case must fail with its own one-line error, and the target fails if
+# a run passes or fails for another reason.
+spares_expect = test $${PIPESTATUS[0]} -ne 0 && grep -q "^spares: error: $(2)" $(1) || \
+  { echo "spares: $(1) did not fail with '$(2)'"; exit 1; }
+
+spares-cases:
+	@mkdir -p $(SPARES_CASES)
+	@echo "spares: good case, report"
+	$(call spares,report --def $(SPARES_INPUTS)/good.def) \
+	  2>&1 | tee $(SPARES_CASES)/good_report.log; test $${PIPESTATUS[0]} -eq 0
+	$(call spares_check,$(SPARES_CASES)/good_report.log,^spares: 14 spares in 3 groups$(spares_comma) 13 free$(spares_comma) 3 tie cells$$)
+	$(call spares_check,$(SPARES_CASES)/good_report.log,^spare_g1_2 *NAND2x1_ASAP7_75t_L )
+	@echo "spares: good case, nearest free NAND2"
+	$(call spares,near --def $(SPARES_INPUTS)/good.def --at 5 5 --cell NAND2) \
+	  2>&1 | tee $(SPARES_CASES)/good_near.log; test $${PIPESTATUS[0]} -eq 0
+	test "$$($(call spares_nearest,$(SPARES_CASES)/good_near.log))" = "spare_g1_3 spare_g2_2 spare_g3_1 " || \
+	  { echo "spares: good case gave the wrong nearest spares"; exit 1; }
+	@echo "spares: missing DEF, meant to fail"
+	$(call spares,report --def $(SPARES_INPUTS)/absent.def) \
+	  2>&1 | tee $(SPARES_CASES)/missing_def.log; $(call spares_expect,$(SPARES_CASES)/missing_def.log,DEF .*absent.def is missing)
+	@echo "spares: missing cell LEF, meant to fail"
+	FLOW_HOME=$(SPARES_CASES)/no_kit $(call spares,report --def $(SPARES_INPUTS)/good.def) \
+	  2>&1 | tee $(SPARES_CASES)/missing_lef.log; $(call spares_expect,$(SPARES_CASES)/missing_lef.log,LEF .*no_kit/.* is missing)
+	@echo "spares: DEF without COMPONENTS, meant to fail"
+	$(call spares,report --def $(SPARES_INPUTS)/no_components.def) \
+	  2>&1 | tee $(SPARES_CASES)/no_components.log; $(call spares_expect,$(SPARES_CASES)/no_components.log,.* has no COMPONENTS section)
+	@echo "spares: DEF without spares, meant to fail"
+	$(call spares,report --def $(SPARES_INPUTS)/no_spares.def) \
+	  2>&1 | tee $(SPARES_CASES)/no_spares.log; $(call spares_expect,$(SPARES_CASES)/no_spares.log,.* holds no spare cell)
+	@echo "spares: point outside the die, meant to fail"
+	$(call spares,near --def $(SPARES_INPUTS)/good.def --at 25 5 --cell NAND2) \
+	  2>&1 | tee $(SPARES_CASES)/outside.log; $(call spares_expect,$(SPARES_CASES)/outside.log,(25$(spares_comma) 5) um is outside the die)
+	@echo "spares: no spare of that function, meant to fail"
+	$(call spares,near --def $(SPARES_INPUTS)/good.def --at 5 5 --cell XOR2) \
+	  2>&1 | tee $(SPARES_CASES)/unknown_cell.log; $(call spares_expect,$(SPARES_CASES)/unknown_cell.log,no spare matches XOR2)
+	@echo "spares: four flip-flops asked for where three are free, meant to fail"
+	$(call spares,near --def $(SPARES_INPUTS)/good.def --at 5 5 --cell DFF --count 4) \
+	  2>&1 | tee $(SPARES_CASES)/too_few.log; $(call spares_expect,$(SPARES_CASES)/too_few.log,only 3 free DFF spares$(spares_comma) 4 asked for)
+	$(call spares_check,$(SPARES_CASES)/too_few.log,^spare_g3_5 )
+	@echo "spares: component without its y, meant to fail"
+	$(call spares,report --def $(SPARES_INPUTS)/bad_component.def) \
+	  2>&1 | tee $(SPARES_CASES)/bad_component.log; \
+	  $(call spares_expect,$(SPARES_CASES)/bad_component.log,.* line 19: placement of spare_g2_3 cannot be read)
+	@echo "spares: connection without its closing parenthesis, meant to fail"
+	$(call spares,report --def $(SPARES_INPUTS)/bad_net.def) \
+	  2>&1 | tee $(SPARES_CASES)/bad_net.log; \
+	  $(call spares_expect,$(SPARES_CASES)/bad_net.log,.* line 53: connection of net spare_g3_low cannot be read)
+	@echo "spares: good case passed and every bad case failed as meant"

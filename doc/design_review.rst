@@ -6,12 +6,14 @@ and had only the requirements and the plan. They worked concrete cases through
 it (areas and pin counts against the floorplan, budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards) and reported
 only faults that they could show with a failing case. A second review of the
-plan added three cases (R1 to R3), and DR9 was found on release 1.1. The
+plan added three cases (R1 to R3), DR9 was found on release 1.1, and DR10 and
+DR11 on release 1.2. The
 plan was fixed for each finding. The table gives each finding's failing case,
 its severity, the fix or the reason for none, and the test or run that covers
 it. The result column gives the outcome of that test or run on the design as
 it stands. BT and BF are the sign-off bench runs of the tile and the fabric,
-and T3, T6, T7, T8, T11, F2, F3, F4, F5 and F13 are runs of the run table.
+and T3, T6, T7, T8, T11, T13, F2, F3, F4, F5, F13 and F14 are runs of the run
+table.
 
 Serious findings
 ----------------
@@ -78,10 +80,11 @@ Serious findings
        timing of F5 on T8 showed that it left out the trunk's OCV, and it is
        now 650 ps (578 + 67 + 5, specification, section Local port).
      - Tile timing at 650 ps; flat timing on every ``clusterN_*`` path at SS.
-     - Met. The tile meets its 650 ps budget with +1.5 ps of setup at SS and
-       +1.1 ps of hold at FF (T11, sign-off). Flat timing of F13 on T11 meets
-       every cluster path with +15.7 ps of setup at SS and +6.3 ps of hold at
-       FF, once the top's clock tree levelled the root with the tiles. F7
+     - Met. The tile meets its 650 ps budget with +1.7 ps of setup at SS and
+       +1.4 ps of hold at FF (T13, sign-off). Flat timing of F14 on T13 meets
+       every cluster path with +24.1 ps of setup at SS and +6.2 ps of hold at
+       FF (F13 on T11: +15.7 and +6.3 ps), once the top's clock tree
+       levelled the root with the tiles. F7
        missed cluster setup by up to 32.9 ps at SS, because its root came
        about 30 ps before the tiles. The tile's Liberty views carry derated
        input checks (``runs/views_and_flat.rst``), which removed the 12 to
@@ -99,12 +102,13 @@ Serious findings
      - The project's skew script across the hierarchy at every corner; the
        top's ``clocks`` check; the cluster windows by tile
        (``scripts/cluster_windows.py``).
-     - F13: flat skew 59.7 ps at SS and 34.8 ps at FF, neighbours within
-       1.0 ps; the root's registers 1.5 ps after the tiles' at SS and
-       0.0 ps from them at FF, after the repair stage's threshold swaps of
-       seven trunk buffers. The root's branch leaves at ``clktrunk_3`` with
-       no pad, and the cluster inputs' setup at SS plus hold at FF is at
-       least 32.5 ps on every tile (F11: 23.7 ps; F7: -2.8 ps). The top's
+     - F14: flat skew 39.6 ps at SS and 40.3 ps at FF, neighbours within
+       3.3 ps; the root's registers 2.3 ps after the tiles' at SS and 7.8 ps
+       after them at FF, after the repair stage's threshold swaps of four
+       trunk buffers (F13: 59.7 and 34.8 ps, the root within 1.5 ps). The root's branch leaves at ``clktrunk_3`` with
+       no pad. On F13 the cluster inputs' setup at SS plus hold at FF was at
+       least 32.5 ps on every tile (F11: 23.7 ps; F7: -2.8 ps); on F14 flat
+       timing gives the cluster paths +24.1 ps of setup and +6.2 ps of hold. The top's
        ``clocks`` check passes.
    * - DR7
      - With 300 ps in and 650 ps out, the mesh link kept 88 ps for wire, skew
@@ -130,9 +134,10 @@ Serious findings
        1.25 times), and both rails' bump grids centred on the die.
      - The ``ir`` check at both levels with the bumps as sources; IR maps for
        both rails.
-     - Met at the power virus. Tile 0.630% on VDD and 0.644% on VSS (T11,
-       18.58 mW). Top 0.955% on VDD and 1.151% on VSS (F13, 155.84 mW), and
-       the sum at 1.25 times the power 1.981% and 2.244%. F3 read 6.9% and
+     - Met at the power virus. Tile 0.292% on VDD and 0.326% on VSS (T13,
+       18.61 mW). Top 0.951% on VDD and 1.153% on VSS (F14, 156.08 mW), and
+       the sum at 1.25 times the power 1.553% and 1.848% (T11 and F13:
+       1.981% and 2.244%). F3 read 6.9% and
        5.9% in the edge strips and the row channel, so M4 straps run along
        those bands, tied to the rails by M3 straps
        (``doc/images/ir_rtr_fabric_*.png``).
@@ -148,9 +153,41 @@ Serious findings
      - Sign-off's ``power`` and ``ir`` at both levels on the virus window;
        ``make ir-budget``; ``make virus-activity-tile`` and
        ``virus-activity-fabric``, which fail on the old workload.
-     - Met. The tile draws 18.58 mW (T11) and reads 0.644% on VSS, within
+     - Met. The tile draws 18.61 mW (T13) and reads 0.326% on VSS, within
        0.7%. The old workload fails all nine of the tile's toggle-rate
        minimums.
+
+   * - DR10
+     - Release 1.2 holds no spare cell at either level, so a functional fix
+       after the base layers are fixed would need every mask again.
+     - Groups of 20 tied-off spares and a tie cell on a 5 by 4 grid over each
+       tile's core and in 14 groups along the top's root column and row
+       channel, placed before global placement and fixed (specification,
+       section Spare cells).
+     - The placement checks of both levels (``make tile-check``,
+       ``fabric-check``), which count the groups and hold every input tied
+       and every output open; ``make spares-tile`` and ``spares-fabric`` on
+       the final layouts; ``make spares-cases``.
+     - Met. T13 holds 400 spares and 20 tie cells in 20 groups, 1.4% of its
+       29,763 cells, and F14 holds 280 and 14 in 14 groups (1.4% of
+       its own cells). Both placement checks pass, and every spare is free and
+       tied in both final layouts.
+   * - DR11
+     - The tile's drop at the virus came within 0.056% of its 0.7% share
+       (T11, 0.644% on VSS), worst along the east and north edges of the
+       core, where the last M5 and M6 pairs sit 5.2 and 4.8 um inside the
+       edge. The trial with a pair on each edge (T12) then missed output
+       hold by 1.9 ps.
+     - One more M5 pair at the east edge and one more M6 pair at the north
+       edge, 0.3 um inside the core like the west and south pairs, and an
+       SLVT hold buffer on a path's own input as the port window plan's last
+       resort.
+     - Sign-off's ``ir`` and timing at both levels; the IR maps and the
+       drop within 10 um of each edge (``make ir-maps``).
+     - Met. T13 reads 0.292% on VDD and 0.326% on VSS at 18.61 mW, within
+       0.7%, and no band along an edge stands out (at most 2.28 mV within
+       10 um of an edge, against 4.50 mV on T11). T13 meets output hold at
+       FF with +1.4 ps.
 
 Minor findings
 --------------
@@ -246,5 +283,5 @@ Second review
        0 ps and the 15 ps clock offset, before synthesis.
      - The tile's functional SDC and its hold timing; flat timing on every
        ``clusterN_*`` path.
-     - Pass. The tile meets hold at FF by 1.1 ps (T11, sign-off), and flat
-       timing meets hold on every cluster path by 6.3 ps at FF (F13).
+     - Pass. The tile meets hold at FF by 1.4 ps (T13, sign-off), and flat
+       timing meets hold on every cluster path by 6.2 ps at FF (F14).

@@ -9,10 +9,15 @@ functional mode and 10 ns in scan shift mode, and it has one synchronous reset,
 and the tile. The specification (Bataan-RTR specification) derives the sizes
 and budgets used here.
 
-Every figure below names the run that made it. T11 is the routed tile and F13
-the routed top built on it. F13 and F11 keep F7's floorplan, pins, power grid
+Every figure below names the run that made it. T13 is the routed tile and F14
+the routed top built on it, with spare cells and decap fill at both levels
+and two more supply straps in the tile. T11 and F13 are the pair of release
+1.2 before them. F14, F13 and F11 keep F7's floorplan, pins, power grid
 and bumps (the stages before placement did not change), so the figures of
-those that name F7 or F11 hold for F13 where the text does not give F13's. T8 and F5 are an earlier pair, and their
+those that name F7 or F11 for these hold for F14. Figures that name T11 or
+F13 (the clock, the port budgets and the views) were measured on release
+1.2's pair and are not repeated here for T13 and F14, whose own figures are
+in ``runs/base_layers.rst``. T8 and F5 are an earlier pair, and their
 figures stay only where the new pair has not been measured, as the text says.
 "Flat" means the project's flat timing of a top with the tile's netlist and
 parasitics in every tile (``make flat-timing clock-skew``).
@@ -21,7 +26,7 @@ Outline and pins
 ----------------
 
 The block's origin is its lower left corner, and it is placed in orientation
-N. The tile is 115.830 by 78.030 um (T11). Tile row 0 sits at y 91.824 um in
+N. The tile is 115.830 by 78.030 um (T11 and T13). Tile row 0 sits at y 91.824 um in
 orientation N and row 1, mirrored (FS), at y 4.074 um, with the tile columns
 at x 26.064, 151.776, 277.488 and 403.200 um (F7). The block's own signals use
 M2 to M7 and its supply straps on M8 and M9 cover the whole outline, so no
@@ -85,29 +90,61 @@ fabric's IR check again with your own feed points, because the drop at the top
 depends on a bump of each net near every tile.
 
 Plan the supply for the power virus of the specification (section Power
-virus), 155.84 mW at TT (F13 on T11): 18.58 mW in each of the eight tiles and
-7.21 mW in the top's own cells, which is 223 mA at 0.7 V. The specification's
-limit is 3% per rail at 1.25 times that power, 194.8 mW or 278 mA. The whole
-``workload`` run of release 1.1 gave 90.76 mW, so a supply sized from an
-average workload is too small. The static drop at the virus, with the bumps
-above as the only sources, is:
+virus), 156.08 mW at TT (F14 on T13): 18.61 mW in each of the eight tiles
+and 7.21 mW in the top's own cells, which is 223 mA at 0.7 V. The
+specification's limit is 3% per rail at 1.25 times that power, 195.1 mW or
+279 mA. The whole ``workload`` run of release 1.1 gave 90.76 mW, so a
+supply sized from an average workload is too small. The static drop at the
+virus, with the bumps above as the only sources, is:
 
 ====== ============ ============ ================= ========================
-rail   tile (T11)   top (F13)    sum at the virus  sum at 1.25 times
+rail   tile (T13)   top (F14)    sum at the virus  sum at 1.25 times
 ====== ============ ============ ================= ========================
 limit  0.7%         1.7%         2.4%              3.0%
-VDD    0.630%       0.955%       1.585%            1.981%
-VSS    0.644%       1.151%       1.795%            2.244%
+VDD    0.292%       0.951%       1.242%            1.553%
+VSS    0.326%       1.153%       1.479%            1.848%
 ====== ============ ============ ================= ========================
 
-The top's worst VDD drop (6.69 mV) is on an output buffer at the root's north
-edge, and its worst VSS drop (8.06 mV) over tile (1, 3). The tile's worst
-drops are at its east edge. The sums add the worst point of each level, so
-they bound the drop at any one pin from above.
+The top's worst VDD drop (6.65 mV) is on an output buffer at the root's north edge, and its worst VSS drop (8.07 mV) over tile (1, 3) (F14). The tile's drop is about even over its core since the
+edge straps (T13). The sums add the worst point of each level, so they bound
+the drop at any one pin from above.
 
 The VDD and VSS pins of the DEF also carry the ends of the lower grid layers
 (M1, M2, M4, M6 and M8) at the west and east edges. Connect the supply to the
 M9 straps only, since the sign-off fed no other layer.
+
+Spare cells and decap
+---------------------
+
+Each tile holds 20 groups of spare cells for metal-only changes, at the
+centres of a 5 by 4 grid over its core (x 12.9 to 103.8 um in steps of
+22.7 um and y 10.7 to 67.4 um in steps of 18.9 um, tile coordinates of
+T13), and the top holds 14 more: six up the root column at x 14.5 to 14.8 um,
+about 29 um apart, and eight along the channel between the tile rows at y 87.0
+to 87.1 um, about 61.6 um apart (group centres in F14, after legalization). A group holds INVx1, INVx2, BUFx2, NAND2x1, NAND2x2, NOR2x1,
+NOR2x2, AND2x2, OR2x2, AOI21x1, OAI21x1, AOI22x1, AO22x1 (the 2-to-1 select),
+XOR2x1, XOR2x2, XNOR2x1, XNOR2x2, DFFHQNx1, DFFHQNx2 and ICGx1, all LVT, with
+every input on the group's ``TIELOx1`` and every output open. The spare
+flip-flops are on no scan chain. ``make spares-tile`` and ``spares-fabric``
+list them by group, and ``scripts/spares.py near`` finds the free spares of a
+function nearest a point (specification, section Spare cells). A change that
+uses one must clear ``dont_touch`` on the spare and its tie net first.
+
+Every empty site that a decap fits takes one, placed before detailed routing
+and ahead of the plain fillers. The kit's Liberty has no decap cells, so their
+leakage comes from ngspice runs of the kit's extracted cell netlists
+(``make decap-cells``), and sign-off's power and drop checks count none of it:
+
+======= ======== =========== ========== ========== ========== ============
+level   decaps   area (um2)  leak SS    leak TT    leak FF    C at TT
+======= ======== =========== ========== ========== ========== ============
+tile    21,068   3,735.9     0.247 uW   0.207 uW   0.244 uW   58.3 pF
+top     23,837   6,105.3     0.394 uW   0.330 uW   0.390 uW   100.0 pF
+======= ======== =========== ========== ========== ========== ============
+
+The whole fabric, eight tiles and the top's own cells, holds 192,381 decaps
+over 35,993 um\ :sup:`2`, 566 pF at TT, leaking 1.99 uW at TT (T13 and F14).
+Dynamic drop was not analysed.
 
 Clock
 -----
@@ -289,8 +326,8 @@ Views
 
 ``make handoff`` writes the views of both levels into ``build/handoff`` and
 reads each one back with the tool that uses it. It copies the tile's views
-from ``build/rtr_tile/views``, which ``make tile-views`` writes from T11's
-final database, and writes the fabric's own from F13's final database. Each
+from ``build/rtr_tile/views``, which ``make tile-views`` writes from T13's
+final database, and writes the fabric's own from F14's final database. Each
 Liberty view is written in an OpenROAD session that holds its corner alone,
 because with several corners loaded every view would get the slow
 clock-to-output delays. ``SHA256SUMS`` lists the checksum of every view, and
@@ -331,16 +368,16 @@ eight times and has shapes in every cell. The fabric's read-back links its
 netlist to the tile's LEF and Liberty view. The final DEF
 (``build/rtr_fabric/6_final.def``) is not copied into ``build/handoff``.
 
-``make handoff`` was run on T11 and F13 and every read-back passed:
+``make handoff`` was run on T13 and F14 and every read-back passed:
 
 =========== ====================================== ======================================
-read-back   tile (T11)                             fabric (F13)
+read-back   tile (T13)                             fabric (F14)
 =========== ====================================== ======================================
 LEF         115.830 by 78.030 um, 1,115 signal     523.044 by 173.880 um, 2,525 signal
             pins, VDD and VSS                      pins, VDD and VSS
 Liberty     SS, TT and FF, each with the LEF's     SS, TT and FF, each with the LEF's
             pins                                   pins
-netlist     1,115 ports, 28,839 cells              2,525 ports, 16,877 cells
+netlist     1,115 ports, 29,763 cells              2,525 ports, 17,577 cells
 SPEF        every driver with a load annotated     every driver with a load annotated
 SDC         both modes match their objects         both modes match their objects
 scan chains 4 chains, 4,824 flip-flops             34 chains, 41,171 flip-flops
@@ -444,18 +481,20 @@ than flat timing has them.
 Open items
 ----------
 
-T11 and F13 end ``SIGNOFF PASS``, and flat timing passes every group of F13
-on T11. The release run 1.1 (``runs/release_1.1.rst``), one ``make
-signoff`` from an empty ``build/``, rebuilt T11 and F13 with the same
-DEF. What stays open:
+T13 and F14 end ``SIGNOFF PASS``, and flat timing passes every group of F14
+on T13, in the working build of 2026-12-26 (``runs/base_layers.rst``). They
+have not yet been rebuilt by a release run from an empty ``build/``; release
+run 1.2 (``runs/release_1.2.rst``) rebuilt T11 and F13, which carry neither
+spares nor decaps. What stays open:
 
-* The top's hold at FF is its tightest sign-off figure, +3.6 ps, on a path
-  inside the root; in flat timing the tile copies' own hold (+2.0 ps) is
-  the least.
-* The tile's own margins are under 2 ps (setup +1.5 ps, hold +1.1 ps, T11).
-* The root's clock is levelled on the first routing's extracted wires; the
-  two routings after it moved the root by at most 1.1 ps on F13, and the
-  final stage reports the arrivals without acting on them. Read the root's
-  offset from the build you take (``make clock-skew``).
+* The top's hold at FF is its tightest sign-off figure, +5.2 ps, on a path
+  inside the root (F14); in flat timing the root's own hold (+3.7 ps at FF)
+  is the least.
+* The tile's own margins are under 2 ps (setup +1.7 ps, hold +1.4 ps, T13).
+* The root's clock is levelled on the first routing's extracted wires, and
+  the routings after it can move the root; on F14 the final stage reports
+  it 0.4 ps after the tiles at SS and 6.3 ps after them at FF. Read the
+  root's offset from the build you take (``make clock-skew``).
 * The fabric's views are written with an ideal edge on ``clk`` (see
   `Views`_).
+* Dynamic drop is not analysed, and the static drop counts no decap current.

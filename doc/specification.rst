@@ -430,11 +430,84 @@ stage swapped seven buffers to SLVT, the root then sat within 1.5 ps of the
 tiles in flat timing at both corners, every tile's cluster window is 32.5
 to 36.4 ps, and neighbouring tiles are within 1 ps.
 
+Spare cells
+-----------
+
+Both levels carry groups of tied-off spare cells, so that a functional fix
+after the base layers are fixed can be made in metal alone. Each group holds
+one cell of every function that a fix in this design is likely to need, in
+LVT like the registers:
+
+================================ ====================================== ===========
+function                         cells                                  use
+================================ ====================================== ===========
+inverter and buffer              INVx1, INVx2, BUFx2                    polarity, drive, hold delay
+NAND, NOR                        NAND2x1, NAND2x2, NOR2x1, NOR2x2        control terms
+AND, OR                          AND2x2, OR2x2                          enables
+AOI, OAI                         AOI21x1, OAI21x1, AOI22x1               control terms
+2-to-1 select                    AO22x1 (with a spare inverter)         data select
+XOR, XNOR                        XOR2x1, XOR2x2, XNOR2x1, XNOR2x2        merge adders, tag compare
+flip-flop                        DFFHQNx1, DFFHQNx2                     a register or a retime
+clock gate                       ICGx1                                  a gated register
+tie                              TIELOx1                                ties the group's inputs
+================================ ====================================== ===========
+
+The kit has no two-input mux cell, so AO22 with a spare inverter on the select
+serves, as in the synthesized netlist. A group is 20 spares and its tie cell,
+2.90 um\ :sup:`2` in three rows of about 3.6 um. Every input of a spare, the
+flip-flops' ``CLK`` and ``D`` and the clock gate's ``CLK``, ``ENA`` and
+``SE`` included, is tied low through the group's ``TIELOx1`` (net
+``spare_<group>_low``), every output is left open, and no clock or reset
+reaches a spare. Instances are named ``spare_<group>_<n>`` and
+``spare_<group>_tie``.
+
+The spare flip-flops are plain ``DFFHQN`` and sit on no scan chain. A spare
+put on a chain would have to be a scan flip-flop wired to ``scan_en`` and to
+its neighbours, and a fix that uses it would then have to restitch the chain
+in metal. A fix that uses a spare flip-flop leaves that one register out of
+scan, and must say so. The spares are LVT, the registers' flavour, so that
+they are neither the slowest nor counted against the 28% SLVT share.
+
+The tile has 20 groups on a 5 by 4 grid over its core, at the centres of
+cells 22.7 um wide and 19.0 um high, so every point of the core lies within
+14.8 um of a group's centre. The top has six groups up the middle of the root
+column, 29.0 um apart, and eight along the channel between the tile rows,
+61.6 um apart, where the vertical links' buffers and the clock trunk run. The
+channels between tile columns have no rows, since the east and west links
+cross them without buffers.
+
+The spares are placed before global placement at their grid points and fixed
+(``FIRM``), so that the placer fills around them and no later stage moves
+them. The gates and the tie nets are marked ``dont_touch``, which keeps them
+out of repair, resizing, threshold swaps and the ECO stages. The flip-flops
+and the clock gate carry no ``dont_touch``, because a ``dont_touch``
+sequential cell stops the clock tree builder; no timing path reaches them, so
+no repair does either. At the top the first legalization moves each spare to
+its nearest legal site, because the detailed placer bars the cells that use
+M2 (the flip-flops, the clock gate and the x1 XOR and XNOR) from some sites
+under the top's grid, and the spares are fixed again after it. ``flow/common/spares.tcl`` places the
+groups, and each level's placement check counts them and holds every input
+tied and every output open.
+
+A fix that uses a spare must first clear ``dont_touch`` on the spare and on
+its tie net, since the database refuses a new connection to either. You can
+list the nearest free spares of a function with
+``scripts/spares.py near --def build/rtr_tile/6_final.def --at X Y --cell NAND2``
+(coordinates in um, ``--count`` for more than three). ``make spares-tile`` and
+``make spares-fabric`` report the spares of the final layouts by group and by
+function.
+
 Power
 -----
 
 The tile's grid has M1 and M2 rails, M5 and M6 straps that are denser over the
-middle half of the core in each axis, and M7 straps that are the tile's supply pins. The
+middle half of the core in each axis, one more M5 pair at the east edge and one
+more M6 pair at the north edge of the core, and M7 straps that are the tile's
+supply pins. The regular 5.4 um pitch starts at the west and south edges,
+whose outer straps lie 0.24 and 0.37 um inside the core, and would leave the
+last pairs 5.1 and 4.6 um inside the east and north edges. The edge pairs end
+0.36 um inside the east edge and 0.66 um inside the north edge, since each is
+set from the offset of the first pair's lower strap. The
 top has M8 and M9 straps over the whole block, joined to the tiles' M7 and to
 the root's own grid. VDD bumps lie on a 50 um grid centred on the die, and VSS
 bumps on the same grid offset by 25 um in both axes, so each rail has bumps
@@ -519,7 +592,7 @@ registers that it loads, because the adder cells carry no names after
 synthesis.
 
 =================================== ======= ============
-registers                           minimum T11 and F13
+registers                           minimum T13 and F14
 =================================== ======= ============
 tile, all flip-flops                0.25    0.256
 tile, data registers                0.27    0.282
@@ -580,43 +653,82 @@ adds them and scales the sum to 1.25 times the power. It fails when a report
 is missing or cannot be read, when the top's run drew the tiles at another
 power than the tile's own run, or when a drop is over its limit. The sum of two
 worst drops is an upper bound, because the tile's worst point need not lie in
-the tile where the top reads its worst. The figures below are for T11 and F13
-at the virus (tile 18.58 mW, top 155.84 mW) in release run 1.2, in % of the
-0.7 V supply.
-Release 1.1 read 0.419% and 0.434% in the tile and 0.485% and 0.668% at the top
-at its whole-run power.
+the tile where the top reads its worst. The figures below are for T13 and F14
+at the virus (tile 18.61 mW, top 156.08 mW) from sign-off in the working
+build of 2026-12-26, in % of the 0.7 V supply. Release 1.2 read 0.630% and
+0.644% in the tile (T11, without the edge pairs) and 0.955% and 1.151% at the
+top (F13).
 
 ======== ========= ======== =============== ======================
-rail     tile, T11 top, F13 sum at measured sum at 1.25 x power
+rail     tile, T13 top, F14 sum at measured sum at 1.25 x power
 ======== ========= ======== =============== ======================
 limit    0.7       1.7      2.4             3.0
-VDD      0.630     0.955    1.585           1.981
-VSS      0.644     1.151    1.795           2.244
+VDD      0.292     0.951    1.242           1.553
+VSS      0.326     1.153    1.479           1.848
 ======== ========= ======== =============== ======================
 
-The tile's worst drops sit on its east and north edges. On VSS the 10 um
-squares along the east edge read up to 4.50 mV and those along the north edge
-up to 4.31 mV, against at most 1.95 mV along the west and south edges and
-1.17 mV under the denser straps in the middle. The worst pin is an output
-buffer of ``east_tx_data`` at (114.5, 63.7) um, 4.41 mV on VDD and 4.50 mV on
-VSS. The 5.4 um strap pitch leaves the last M5 pair of each rail 5.2 um inside
-the east edge of the core and the last M6 pair 4.8 um inside the north edge,
-while the first pairs sit 0.3 um from the west and south edges, so the rails
-along those two edges reach a strap only through up to 5 um of M1 and M2. A
-trial build with one more pair on each of those edges (T12) read 0.310% on VDD
-and 0.357% on VSS at the same power, half of T11's drop, and is the change to
-make when the tile is next closed (``runs/power_virus.rst``). At the top, the worst VDD drop is on an output
-buffer at the root's north edge, (77.0, 173.3) um, and the worst VSS drop is
-over tile (1, 3).
+The table gives the worst drop (mV) within 10 um of each edge of the tile's
+die, which ``make ir-maps`` prints for each rail. Without the edge pairs (T11)
+the rails along the east and north edges reached a strap only through up to
+5 um of M1 and M2, and those bands read about twice the others.
+
+======== ======= ======= ======= ======= =======
+rail     west    east    south   north   middle
+======== ======= ======= ======= ======= =======
+T11 VDD  2.26    4.41    2.05    3.61    2.09
+T11 VSS  2.85    4.50    1.94    4.31    2.11
+T13 VDD  1.83    2.00    1.99    1.67    2.04
+T13 VSS  2.15    2.11    1.70    2.28    2.03
+======== ======= ======= ======= ======= =======
+
+With the edge pairs no band stands out, and the drop is about half T11's. The
+worst VDD pin is at (15.7, 61.3) um and the worst VSS pin at (96.0, 76.7) um
+on the north edge (T13). At the top, the worst VDD drop is on an output buffer at the root's north edge, (77.0, 173.3) um, and the worst VSS drop is over tile (1, 3), at (461.0, 43.1) um (F14), where they were on F13.
+
+Decap fill
+~~~~~~~~~~
+
+Every empty site that a decap fits takes one, before detailed routing and
+ahead of the plain fillers, in order of distance from the registers that
+switch most under the virus: the crossbar's output registers and the east and
+west input buffers' registers in the tile, and the root's registers at the
+top. The order matters only where the fill is cut short
+(``decap_share`` in each level's settings), and both levels fill every site,
+because a decap leaks a few pW (the leakage figures come from ngspice runs of
+the kit's extracted cell netlists, ``make decap-cells``, since the kit's
+Liberty has no decap cells). Each ECO stage takes the decaps out with the
+fillers and fills again before it routes. T13 holds 21,068 decaps over
+3,735.9 um\ :sup:`2` (58.3 pF at TT), which leak 0.247, 0.207 and 0.244 uW at
+SS, TT and FF, and F14's own cells add 23,837 decaps over 6,105.3 um\ :sup:`2` (100.0 pF), which leak 0.394, 0.330 and 0.390 uW. Dynamic drop is not
+analysed, so the fill's effect on it is not measured, and sign-off's power and
+static drop count no decap current.
 
 Size
 ----
 
 The tile is planned at about 27,000 cells and the top at about 14,000 of its
 own. The merge table moves the size most, so ``MERGE_ENTRIES`` may be set from
-4 to 10 after the first synthesis. The tile came to 24,835 cells with four
-entries and 32,910 with six at synthesis, so ``MERGE_ENTRIES`` is 4, the value
-nearest the planned size. The counts are in the run records.
+4 to 10 after the first synthesis. ``make tile-entries TILE_ENTRIES="4 5 6 8
+10"`` synthesizes each count (run of 2026-12-26 on the RTL of the release):
+
+======= ======== =========== ======= ======
+entries cells    area (um2)  flops   SLVT
+======= ======== =========== ======= ======
+4       24,749   3,631.2     4,824   15.1%
+5       28,875   4,155.8     5,094   13.7%
+6       32,967   4,662.3     5,364   18.4%
+8       41,260   5,691.3     5,904   16.2%
+10      50,094   6,750.4     6,444   16.3%
+======= ======== =========== ======= ======
+
+Each entry adds about 4,100 cells and 270 flip-flops. At synthesis five
+entries come nearest the planned 27,000 (1,875 over, against 2,251 under for
+four), but the plan counts placed instances, and scan, the clock tree, repair,
+hold buffers and the spare cells add about 4,100 cells to the synthesized
+netlist (T13: 24,749 synthesized, 29,763 in the finished layout). Four
+entries therefore finish near the planned size and five would finish near
+33,000, so ``MERGE_ENTRIES`` stays 4, which the root's throughput also allows
+(1.00 beat a cycle, section Throughput of the root).
 
 Verification
 ------------

@@ -22,6 +22,8 @@ T9    tile    4         swap    +1.0     0         -1.6      0        0     4,38
 T10   tile    4         final   +1.2     0         +1.3      0        0     4,385.0      Routing and closure of the tile
 T11   tile    4         final   +1.5     0         +1.1      0        0     4,385.0      Routing and closure of the tile
 T12   tile    4         final   +1.3     0         -1.9      0        0     4,387.2      Power virus and IR drop at it
+T13a  tile    4         final   +1.6     0         -1.6      0        0     4,487.1      Spare cells, edge straps and decap
+T13   tile    4         final   +1.7     0         +1.4      0        0     4,487.2      Spare cells, edge straps and decap
 F1    fabric  6         place   -606     n/a       n/a       n/a      n/a   n/a          First synthesis of the fabric top
 F2    fabric  4         place   +43.8    0         +0.1      n/a      n/a   2,204        First synthesis of the fabric top
 F3    fabric  4         final   -34.8    n/a       +2.6      0        0     2,454.8      Clock tree and routing of the fabric
@@ -35,6 +37,9 @@ F10   fabric  4         final   -3.6     -0.044    +2.3      0        0     n/a 
 F11   fabric  4         final   +19.9    0         +2.0      0        0     2,472.8      Clock tree and routing of the fabric
 F12   fabric  4         final   +18.6    0         +1.7      0        0     2,439.6      Release run 1.0
 F13   fabric  4         final   +21.5    0         +3.6      0        0     2,435.1      Clock tree and routing of the fabric
+F14t  fabric  4         trim    n/a      n/a       n/a       0        0     n/a          Spare cells, edge straps and decap
+F14a  fabric  4         eco     -46.0    n/a       -43.8     0        0     n/a          Spare cells, edge straps and decap
+F14   fabric  4         final   +21.2    0         +5.2      0        0     2,505.6      Spare cells, edge straps and decap
 ===== ======= ========= ======= ======== ========= ========= ======== ===== ============ ===========================
 
 T1 and F1 ran on RTL that has since changed and can't be rebuilt from this
@@ -87,3 +92,16 @@ their IR shares on T11, so T12 was not taken further. The power and IR
 runs at the virus (``runs/power_virus.rst``) are sign-off runs on T11 and
 F13 and have rows of their own there.
 
+T13a, T13, F14t, F14a and F14 carry the spare cells, the tile's edge straps and
+the decap fill (``runs/base_layers.rst``). T13a's slacks are its last swap
+plan's single-corner estimates, since only its layout checks were run; its
+hold miss led to the port window plan's general SLVT buffer, and T13 is T13a
+built again from the port window stage with it. F14t is a trial of the top's
+flow on T11's views, stopped after its cluster input ECO; its repair stage
+crashed in ``repairSetup``, which led to that stage's repairing slew and
+hold only. F14a is F14's first build on T13, which stopped in the repair
+stage (its slacks are that stage's two-corner figures before any repair)
+because the routed clock trunk wove down to M2 on the track inside the row
+channel's M4 strap pair and put the root 64 ps after the tiles; F14 is built
+again from the route stage with M4 blocked there. T13 and F14 passed their whole sign-off
+runs and every own check in one ``make signoff`` of the working build.

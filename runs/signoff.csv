@@ -5,31 +5,31 @@ rtr_fabric,bench_steady_end_ns,1528.2
 rtr_fabric,bench_steady_start_ns,63.1
 rtr_fabric,bench_virus_from_ns,1661.99
 rtr_fabric,bench_virus_to_ns,2590.99
-rtr_fabric,cell_area_um2,2435.12
+rtr_fabric,cell_area_um2,2505.57
 rtr_fabric,core_area_um2,90664.4
 rtr_fabric,die_area_um2,90946.9
 rtr_fabric,excepted_endpoints,0
 rtr_fabric,exceptions,2
-rtr_fabric,hold_slack_ns,0.003646
+rtr_fabric,hold_slack_ns,0.005162
 rtr_fabric,period_ns,0.889
-rtr_fabric,power_mw,155.838
-rtr_fabric,setup_slack_ns,0.0215
+rtr_fabric,power_mw,156.075
+rtr_fabric,setup_slack_ns,0.02118
 rtr_fabric,synth_cells,12182
 rtr_fabric,timed_endpoints,21168
-rtr_fabric,wire_length_um,133163
+rtr_fabric,wire_length_um,133628
 rtr_tile,bench_cycles,1634
 rtr_tile,bench_port_flits_per_cycle,1
 rtr_tile,bench_virus_from_ns,179.578
 rtr_tile,bench_virus_to_ns,1246.38
-rtr_tile,cell_area_um2,4385.01
+rtr_tile,cell_area_um2,4487.18
 rtr_tile,core_area_um2,8624.14
 rtr_tile,die_area_um2,9038.21
 rtr_tile,excepted_endpoints,0
 rtr_tile,exceptions,2
-rtr_tile,hold_slack_ns,0.001081
+rtr_tile,hold_slack_ns,0.00139
 rtr_tile,period_ns,0.889
-rtr_tile,power_mw,18.579
-rtr_tile,setup_slack_ns,0.001473
+rtr_tile,power_mw,18.6077
+rtr_tile,setup_slack_ns,0.001699
 rtr_tile,synth_cells,24749
 rtr_tile,timed_endpoints,20964
-rtr_tile,wire_length_um,220694
+rtr_tile,wire_length_um,221697

@@ -10,50 +10,52 @@ way back, so the global buffer gets one result per descriptor. One router tile,
 `rtr_tile`, is hardened and placed eight times as a two-by-four mesh, and the
 top, `rtr_fabric`, holds the root unit at the west end.
 
-Both levels are signed off on F13, the top built on the tile T11, at the
-power virus of the specification: `SIGNOFF PASS` at the tile (27 checks) and
-at the top (30 checks) in release run 1.2 (`runs/release_1.2.rst`), one `make
-signoff` from a clean checkout of commit `234b40b` with an empty `build/`
-(3 hours 5 minutes), with flat timing across both levels, skew, scan shift, the
+Both levels are signed off on T13 and F14, the tile and the top built on it
+with spare cells, decap fill and two more supply straps in the tile: `SIGNOFF
+PASS` at the tile (27 checks) and at the top (30 checks), run by the
+targets of `make signoff` in the working build of this commit's flow
+(2026-12-26), with flat timing across both levels, skew, scan shift, the
 four-state reset simulation, layout figures, the IR budget, the power-virus
 toggle rates, the views against flat timing and the hand-off passing on the
-same build. Sign-off now takes power over the power-virus window of each
-level's workload run (specification, section Power virus): the tile draws
-18.58 mW and the fabric 155.84 mW at TT, against 10.79 mW and 90.76 mW over
-the whole runs of release 1.1 (`runs/release_1.1.rst`). At that power the
-static drop is 0.630% on VDD and 0.644% on VSS inside the tile and 0.955% and
-1.151% at the top, 1.981% and 2.244% summed at 1.25 times the power, against
-the limit of 3%. `signoff/pending` is empty. The RTL is frozen at commit
-`cdffb8b` (`runs/rtl_freeze.rst`).
+same build (`runs/base_layers.rst`). Release run 1.3, one `make signoff` from a clean
+checkout with an empty `build/`, has not been run on this commit; release run
+1.2 (`runs/release_1.2.rst`) signed off T11 and F13, which carry neither the
+spares nor the decaps. The tile holds 400 spare cells in 20 groups and the top
+280 in 14 groups (specification, section Spare cells). At the power virus the
+tile draws 18.61 mW and the fabric 156.08 mW at TT, and the static drop is
+0.292% on VDD and 0.326% on VSS inside the tile (half of T11's) and 0.951%
+and 1.153% at the top, 1.553% and 1.848% summed at 1.25 times the
+power, against the limit of 3%. `signoff/pending` is empty. The RTL is frozen
+at commit `cdffb8b` (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
-Figures name the run that made them (the run table is `runs/index.rst`; T11
-is the routed tile and F13 the routed top built on it). Slacks are
-sign-off's, one corner a session with its own extracted parasitics. The
-layouts of T11 come from the flow of commit `6f1cc4c`, and those of F13 from
-the flow of commit `7687e1d` on T11; release run 1.2 at `234b40b` rebuilt
-both and gives every figure below, power and IR at the virus included.
+Figures name the run that made them (the run table is `runs/index.rst`; T13
+is the routed tile and F14 the routed top built on it). Slacks are
+sign-off's, one corner a session with its own extracted parasitics, from the
+targets of `make signoff` in the working build of this commit's flow on
+2026-12-26, which give every figure below.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, SS with OCV | 889 ps | tile +1.5 ps; top +21.5 ps | T11, F13 |
-| hold, SS, TT and FF | 8 ps uncertainty | tile +1.1 ps at FF; top +3.6 ps at FF, +7.5 ps at TT | T11, F13 |
-| flat timing, both levels | no negative slack | cluster +15.7 ps setup, +6.3 ps hold at FF (shift); root +28.0 ps setup, +3.6 ps hold at FF; mesh links +146.1 ps setup, +50.4 ps hold at FF; tile copies +3.6 ps setup, +2.0 ps hold; ports +197.8 ps setup, +11.8 ps hold | F13 |
-| skew across the hierarchy | 100 ps, neighbours 40 ps | 59.7 ps at SS, 34.8 ps at FF; neighbours within 1.0 ps; root 1.5 ps after the tiles at SS, 0.0 ps from them at FF | F13 |
-| tile throughput | 1.0 flit per cycle per port | `port_flits_per_cycle` 1.000 | T11 run |
-| root throughput | 1.0 beat per cycle | `axis_beats_per_cycle` 1.00 | F13 run |
-| coverage | 90% of lines and branches | tile 100% and 100%, fabric 99.4% and 98.5% | T11, F13 runs |
-| tile size | about 27,000 cells | 24,749 synthesized, 28,839 routed (`MERGE_ENTRIES` = 4) | T11 |
-| top size | about 14,000 own cells | 19,957 routed with taps, with the clock trunk, repair and hold buffers | F13 |
-| tile utilization | 52% of the finished layout, within 1 point | 51.2% | T11 |
-| tile outline | about 3:2; die at most 9,650 um2 | core 113.7 x 75.9 um (1.50); die 9,038 um2 | T11 |
-| top channels | at most 10 um; die at most 96,300 um2 | 9.88 um; die 523.0 x 173.9 um, 90,947 um2 | F13 |
-| SLVT share | at most 28% | tile 10.4%, top 6.6% | T11, F13 |
-| power, power-virus window at TT | | tile 18.58 mW; fabric 155.84 mW (eight tiles and 7.21 mW of its own) | T11, F13 |
-| static IR drop per rail at the virus | 0.7% tile, 1.7% top, 3% summed at 1.25 times the power | tile 0.630% VDD, 0.644% VSS; top 0.955% VDD, 1.151% VSS; summed at 1.25 times 1.981% and 2.244% | T11, F13 |
-| power-virus toggle rates | specification, section Power virus | tile: 25.6% of flip-flops and 28.2% of data registers a cycle; root: 15.7% and 17.6% | T11, F13 |
-| DRC and LVS | none | deck and LVS pass at both levels | T11, F13 |
+| clock, SS with OCV | 889 ps | tile +1.7 ps; top +21.2 ps | T13, F14 |
+| hold, SS, TT and FF | 8 ps uncertainty | tile +1.4 ps at FF; top +5.2 ps at FF, +13.2 ps at TT | T13, F14 |
+| flat timing, both levels | no negative slack | cluster +24.1 ps setup, +6.2 ps hold at FF; root +21.2 ps setup, +3.7 ps hold at FF; mesh links +138.5 ps setup, +44.2 ps hold at FF; tile copies +4.2 ps setup, +4.0 ps hold at FF; ports +222.4 ps setup, +4.9 ps hold at FF | F14 |
+| skew across the hierarchy | 100 ps, neighbours 40 ps | 39.6 ps at SS, 40.3 ps at FF; neighbours within 3.3 ps; root 2.3 ps after the tiles at SS, 7.8 ps at FF | F14 |
+| tile throughput | 1.0 flit per cycle per port | `port_flits_per_cycle` 1.000 | T13 run |
+| root throughput | 1.0 beat per cycle | `axis_beats_per_cycle` 1.00 | F14 run |
+| coverage | 90% of lines and branches | tile 100% and 100%, fabric 99.4% and 98.5% | T13, F14 runs |
+| tile size | about 27,000 cells | 24,749 synthesized, 29,763 routed with 420 spares and ties (`MERGE_ENTRIES` = 4) | T13 |
+| top size | about 14,000 own cells | 20,657 routed with taps, with the clock trunk, repair, hold buffers and 294 spares and ties | F14 |
+| tile utilization | 52% of the finished layout, within 1 point | 52.4% (spares counted, decaps and fill left out) | T13 |
+| tile outline | about 3:2; die at most 9,650 um2 | core 113.7 x 75.9 um (1.50); die 9,038 um2 | T13 |
+| top channels | at most 10 um; die at most 96,300 um2 | 9.88 um; die 523.0 x 173.9 um, 90,947 um2 | F14 |
+| SLVT share | at most 28% | tile 9.9%, top 6.1% | T13, F14 |
+| spare cells | about 1.5% of each level's cells | tile 400 in 20 groups and 20 ties (1.4%); top 280 in 14 groups and 14 ties (1.4%) | T13, F14 |
+| power, power-virus window at TT | | tile 18.61 mW; fabric 156.08 mW (eight tiles and 7.21 mW of its own) | T13, F14 |
+| static IR drop per rail at the virus | 0.7% tile, 1.7% top, 3% summed at 1.25 times the power | tile 0.292% VDD, 0.326% VSS; top 0.951% VDD, 1.153% VSS; summed at 1.25 times 1.553% and 1.848% | T13, F14 |
+| power-virus toggle rates | specification, section Power virus | tile: 25.6% of flip-flops and 28.2% of data registers a cycle; root: 15.7% and 17.6% | T13, F14 |
+| DRC and LVS | none | deck and LVS pass at both levels | T13, F14 |
 
 IR drop maps of both rails are in `doc/images/ir_*.png`, drawn by
 `scripts/ir_map.py` from the `ir` check's voltage files.
@@ -79,22 +81,32 @@ ends with a power virus whose window sign-off's power check reads, and
 `make virus-activity-tile` and `virus-activity-fabric` hold its toggle rates
 to the specification's minimums (`runs/power_virus.rst`).
 
+Spare cells, the tile's edge straps and the decap fill are in both levels
+(`runs/base_layers.rst`): `make spares-tile` and `spares-fabric` report the
+spares and `scripts/spares.py near` finds the nearest free ones for a
+metal-only change; `make decap-tile` and `decap-fabric` count the decaps
+and give their leakage from `make decap-cells`.
+
 `signoff/pending` is empty. Open, without a row:
 
-- The tile's margins are under 2 ps (setup +1.5 ps, hold +1.1 ps, T11), and
-  flat hold inside the tile copies is +2.0 ps at FF.
-- The top's hold at FF is its tightest sign-off figure (+3.6 ps, F13), on a
-  path inside the root.
-- The clock is levelled on the first routing's extracted wires; the two
-  later routings moved the root by at most 1.1 ps on F13, and the final
-  stage reports the arrivals without acting on them.
+- Release run 1.3, one `make signoff` from a clean checkout with an empty
+  `build/`, has not been run on T13 and F14; the figures above come from the
+  working build, whose stages were rebuilt as their inputs changed.
+- The tile's margins are under 2 ps (setup +1.7 ps, hold +1.4 ps, T13), set
+  by output ports against their budgets.
+- The top's hold at FF is its tightest sign-off figure (+5.2 ps, F14), on a
+  path inside the root. Its repair stage no longer repairs setup, since the
+  resizer's setup moves crash on the routed database read from disk; the
+  cluster input plan after it mends the cluster inputs' setup
+  (`runs/base_layers.rst`).
+- The clock is levelled on the first routing's extracted wires, and the
+  later routings can move the root against the tiles; the final stage
+  reports the arrivals without acting on them.
 - The fabric's views are written with an ideal edge on `clk`
   (`doc/integration.rst`, section Views).
-- The tile's drop at the virus (0.644% on VSS) is close to its 0.7% share.
-  It is worst along the east and north edges of the core, which the strap
-  pitch leaves without a strap. A trial tile with one more strap pair on
-  each of those edges (T12) halved it to 0.310% and 0.357%, but missed
-  output hold by 1.9 ps and was not taken further (`runs/power_virus.rst`).
+- Dynamic drop is not analysed, so the decaps' effect is not measured, and
+  sign-off's power and static drop count no decap current (the kit's Liberty
+  has no decap cells).
 - The top counts each tile at the tile bench's virus power, which bounds the
   tiles' power in the top's own virus from above. Glitch power is not counted
   at either level.
@@ -116,8 +128,9 @@ make test
 
 This runs the reference model's unit tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the tile's flow through placement
-with its floorplan and scan check, and `signoff run --early` on the placed tile
-and on the top's netlist. `.ci/run` runs it from a clean checkout.
+with its floorplan, scan and spare cell check, the spare and decap scripts'
+cases (`make spares-cases decap-cases`), and `signoff run --early` on the
+placed tile and on the top's netlist. `.ci/run` runs it from a clean checkout.
 
 Other targets: `make model` (the Murphi models, outside CI), `make tile-place`
 and `make fabric-place` (each level through placement), `make tile-final
@@ -134,8 +147,8 @@ and four-state reset on the final netlists (`gatecheck-*`), flat timing and
 skew across the hierarchy (`flat-timing`, `clock-skew`), layout figures
 (`layout-figures-*`), the IR maps and the two levels' summed drop (`ir-maps`,
 `ir-budget`), the power-virus toggle rates (`virus-activity-*`), the views
-against flat timing (`view-difference`) and the mutant proofs
-(`mutant-proofs`). Once the tile is final, its sign-off and
+against flat timing (`view-difference`), the spare and decap reports
+(`spares-*`, `decap-*`) and the mutant proofs (`mutant-proofs`). Once the tile is final, its sign-off and
 its own checks run beside the top's layout; once the top is final, its
 sign-off, the hand-off views and the checks across both levels run side by
 side. Release run 1.2 took 3 hours 5 minutes (11,098 s) from an empty

@@ -155,6 +155,10 @@ on the same layouts:
   ``scripts/virus_activity.py`` counts the spares with the physical cells, as
   it already did in the tile.
 
+After these builds the tile route stage's summary was changed to leave the
+decaps out of its utilization, and two comments of the top's repair and trim
+stages were corrected; neither touches a database.
+
 Results: ``SIGNOFF PASS`` at the tile (27 checks) and the top (30 checks);
 scan shift through all 34 chains and the four-state reset simulation on both
 final netlists; flat timing in every group and mode; skew 39.6 ps at SS and

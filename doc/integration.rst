@@ -14,10 +14,10 @@ the routed top built on it, with spare cells and decap fill at both levels
 and two more supply straps in the tile. T11 and F13 are the pair of release
 1.2 before them. F14, F13 and F11 keep F7's floorplan, pins, power grid
 and bumps (the stages before placement did not change), so the figures of
-those that name F7 or F11 for these hold for F14. Figures that name T11 or
-F13 (the clock, the port budgets and the views) were measured on release
-1.2's pair and are not repeated here for T13 and F14, whose own figures are
-in ``runs/base_layers.rst``. T8 and F5 are an earlier pair, and their
+those that name F7 or F11 for these hold for F14. The clock, the port
+budgets, the scan chains and the views were measured again on T13 and F14;
+figures there that name T11, F13 or an earlier run are kept for comparison.
+T8 and F5 are an earlier pair, and their
 figures stay only where the new pair has not been measured, as the text says.
 "Flat" means the project's flat timing of a top with the tile's netlist and
 parasitics in every tile (``make flat-timing clock-skew``).
@@ -161,33 +161,34 @@ are routed at double spacing, and after routing the flow levels the root
 against the tiles by swapping trunk buffers between threshold voltages.
 
 The insertion delay from ``clk`` to the registers was measured by flat timing
-of F13 on T11 (``make clock-skew``, ``build/flat/skew_*.txt``). The SS figures
+of F14 on T13 (``make clock-skew``, ``build/flat/skew_*.txt``). The SS figures
 are the latest arrivals and the FF figures the earliest, as setup and hold
 use them. Scan shift mode uses the same tree and gives the same figures.
 
 ========================== ========== ==========
 arrival at the registers   SS (ps)    FF (ps)
 ========================== ========== ==========
-earliest                   405.6      231.2
-mean of the root           438.7      242.3
-mean of the tiles          437.2      242.3
-latest                     465.4      266.0
-skew                       59.7       34.8
+earliest                   435.4      236.3
+mean of the root           453.8      252.7
+mean of the tiles          451.5      244.9
+latest                     475.0      276.6
+skew                       39.6       40.3
 ========================== ========== ==========
 
-Neighbouring tiles are within 1.0 ps of each other at SS and FF, against
-40 ps, and the global skew is within the specification's 100 ps at both
-corners. The root's registers arrive 1.5 ps after the tiles' at SS and
-0.0 ps from them at FF (F11: 8.2 ps before and 0.8 ps after; F7: 28.5 and
-33.4 ps before).
+Neighbouring tiles are within 3.3 ps of each other at SS and 2.6 ps at FF,
+against 40 ps, and the global skew is within the specification's 100 ps at
+both corners. The root's registers arrive 2.3 ps after the tiles' at SS and
+7.8 ps after them at FF (F13: 1.5 ps and 0.0 ps after; F11: 8.2 ps before and
+0.8 ps after; F7: 28.5 and 33.4 ps before).
 
 The port budgets below count from the mean arrival, so your tree must bring
 the edge to the cluster and global buffer registers that face the fabric at
 the fabric's mean arrival. Treat the ``clk`` pin as a sink with an insertion
-delay of its own of about 437 ps at SS and 242 ps at FF, which is where flat
-timing of F13 finds the mean of all registers. Note that a tree on your side
-that matches this delay at SS need not match it at FF, and the remainder
-then falls into your skew budget.
+delay of its own of about 452 ps at SS and 245 ps at FF, which is where flat
+timing of F14 finds the mean of all registers (451.6 and 245.5 ps, the
+tiles' and the root's means weighted by their register counts). Note that a
+tree on your side that matches this delay at SS need not match it at FF, and
+the remainder then falls into your skew budget.
 
 Port budgets
 ------------
@@ -224,14 +225,16 @@ arrival of the edge that launches it.
 Which registers make the mean depends on how the fabric is timed. In the top's
 own sign-off the tiles are Liberty cells, whose registers the helper does not
 see, so the mean is the root's (reference pin
-``u_root.u_merge.gen_entry[2].save_q[70]_reg/CLK`` at SS and
-``u_root.u_merge.gen_entry[1].save_q[57]_reg/CLK`` at FF in F13's sign-off).
-Flat, the mean is over every register, of which 94% are the tiles'. On F13
-the root's registers arrive 1.5 ps after the tiles' at SS and 0.0 ps from
-them at FF (see `Clock`_), so the two references differ by less than 2 ps,
-and both the top's sign-off and flat timing pass the cluster ports (F7, with
-the root about 30 ps early, failed both; the release build of 1.0, with the
-root 8.7 ps late at FF, failed flat hold).
+``u_root.row1_tx_data[87]_reg/CLK`` at SS and
+``u_root.u_merge.gen_entry[2].save_q[25]_reg/CLK`` at FF in F14's sign-off).
+Flat, the mean is over every register, of which 94% are the tiles'. On F14
+the root's registers arrive 2.3 ps after the tiles' at SS and 7.8 ps after
+them at FF (see `Clock`_), so the two references differ by up to 7.8 ps, and
+both the top's sign-off and flat timing pass the cluster ports: the least
+cluster port slack in flat timing of F14 is +24.1 ps for setup at SS and
++6.2 ps for hold at FF (see `Views against flat timing`_). F7, with the root
+about 30 ps early, failed both; the release build of 1.0, with the root
+8.7 ps late at FF, failed flat hold.
 
 Reset
 -----
@@ -271,12 +274,13 @@ Change it while ``clk`` is stopped, or time that path in your own
 constraints.
 
 The table below is the output of ``python3 scripts/chain_table.py --chains
-build/rtr_fabric/scan_chains.csv --def build/rtr_fabric/6_final.def`` on F13,
-and it is the same as F11's, F7's and F5's. The chain list it reads gives every flip-flop of
+build/rtr_fabric/scan_chains.csv --def build/rtr_fabric/6_final.def`` on F14,
+and it is the same as F13's, F11's, F7's and F5's: the spare flip-flops are on
+no chain. The chain list it reads gives every flip-flop of
 every chain in shift order with the inversions up to it, and
 ``scripts/scan_chains.py`` writes it from the final database (``make
 gatecheck-fabric``). The scan shift simulation (``scripts/scan_shift.py``)
-shifted every bit of all 34 chains through to ``scan_out`` on F13's final
+shifted every bit of all 34 chains through to ``scan_out`` on F14's final
 netlist, each with its expected inversion, and the outputs were as expected
 after the reset of five edges that follows the shift.
 
@@ -405,14 +409,14 @@ the three corrections.
   script measures the setup and hold margin of every input again with the
   derates, from an input delay of zero on that pin alone, and writes them
   into the check arcs. On T8's SS view the setup arcs moved by +10.9 to
-  +34.0 ps and the hold arcs by +14.1 to +20.9 ps. Each of T11's three views
+  +34.0 ps and the hold arcs by +14.1 to +20.9 ps. Each of T13's three views
   carries 2,228 derated check values.
 * The FF view carries the earliest clock-to-output. The model builds each
   clock-to-output table from the latest path to the output, and the level
   above reads the same table for hold. The FF view, which times hold, moves
   every table to the earliest path from the clock edge to the pin, with the
   derates off as they are for the model's own delays. On T8 this moved the
-  1,108 tables by -7.3 to -12.4 ps, and T11's FF view has its 1,108 tables
+  1,108 tables by -7.3 to -12.4 ps, and T13's FF view has its 1,108 tables
   moved the same way. The SS and TT views keep the latest path. A Liberty arc
   has one table for both checks, so the SS view is optimistic for hold and
   the FF view for setup, by about the same shift. Time setup at SS and hold
@@ -421,7 +425,7 @@ the three corrections.
   indexed by output load alone, so the clock slew that the model is written
   with stays in every arc. Without a driver the pin's edge would be ideal,
   which clocks the tile's first buffers early and moves every check and
-  clock-to-output arc a few ps away from flat timing. T11's views are written
+  clock-to-output arc a few ps away from flat timing. T13's views are written
   with 29.0 ps at SS, 24.0 ps at TT and 18.5 ps at FF on ``clk``, which are
   the slews of F5's trunk at the eight tiles' ``clk`` pins (26 to 32 ps at SS,
   18 to 19 ps at FF).
@@ -434,11 +438,11 @@ Views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The differences below were measured port by port on all 2,168 cluster ports
-by ``make view-difference`` on F13 with T11 (``build/flat/view_difference.txt``,
+by ``make view-difference`` on F14 with T13 (``build/flat/view_difference.txt``,
 split into inputs and outputs from its two port tables). The flat figures
 come from sessions at SS and FF that load the design as ``make flat-timing``
-does, and the view figures from the sessions of F13's sign-off, which time
-every tile through T11's views. A positive difference means that the views
+does, and the view figures from the sessions of F14's sign-off, which time
+every tile through T13's views. A positive difference means that the views
 read better than flat timing. Sign-off extracts the top's parasitics afresh
 while flat timing reads the flow's SPEF, so a part of each difference can
 come from the extraction.
@@ -446,37 +450,42 @@ come from the extraction.
 ============ ========== ====== ========================= ==================================== ===================================
 check        ports      corner views minus flat          worst through the views              worst flat
 ============ ========== ====== ========================= ==================================== ===================================
-setup        inputs     SS     +5.3 to +8.0 ps           +22.1 ps, ``cluster2_rx_data[61]``   +15.7 ps, same
-setup        outputs    SS     -14.7 to -10.6 ps         +37.4 ps, ``cluster4_tx_data[23]``   +49.9 ps, same
-hold         inputs     FF     -3.1 to -1.9 ps           +3.6 ps, ``cluster0_rx_data[89]``    +6.4 ps, same
-hold         outputs    FF     +5.9 to +7.1 ps           +65.2 ps, ``cluster3_tx_data[114]``  +58.5 ps, same
+setup        inputs     SS     +1.1 to +3.4 ps           +26.2 ps, ``cluster0_rx_data[75]``   +24.1 ps, same
+setup        outputs    SS     -9.5 to -5.9 ps           +40.0 ps, ``cluster1_tx_data[45]``   +47.2 ps, same
+hold         inputs     FF     +4.5 to +5.1 ps           +11.3 ps, ``cluster1_rx_valid``      +6.2 ps, same
+hold         outputs    FF     -1.5 to -0.5 ps           +58.7 ps, ``cluster3_tx_data[115]``  +59.4 ps, same
 ============ ========== ====== ========================= ==================================== ===================================
 
 Each difference lies in a band 1 to 4 ps wide, and inputs and outputs move
-in opposite directions, as on F11 (setup +13.3 to +15.4 ps on the inputs and
--22.4 to -18.4 ps on the outputs there, hold alike). That is the effect of the budgets' reference (see
-`Port budgets`_): the top's sign-off counts from a root register and flat
-timing from the mean of all registers, and the two clock paths share the
-trunk to different points, so on-chip variation and its reconvergence
-credit differ too. On F13 the root sits within 1.5 ps of the tiles at both
-corners, so what is left at SS is mostly the difference in shared trunk,
-where F11's root, 8.2 ps early at SS, added its offset. With
-the reference taken out, the views themselves differ from flat timing by a
-few ps (``runs/views_and_flat.rst``, section After the fixes). On F7, whose
-root came about 30 ps early, the bands were about 34 ps at SS and FF.
+in opposite directions, as on F13 (setup +5.3 to +8.0 ps on the inputs and
+-14.7 to -10.6 ps on the outputs there, hold inputs -3.1 to -1.9 ps and
+outputs +5.9 to +7.1 ps) and F11. That is the effect of the budgets'
+reference (see `Port budgets`_): the top's sign-off counts from a root
+register and flat timing from the mean of all registers, and the two clock
+paths share the trunk to different points, so on-chip variation and its
+reconvergence credit differ too. From F13 to F14 the root moved from 0.0 to
+7.8 ps after the tiles at FF, and the hold bands moved by about 7.5 ps, the
+inputs towards the views; at SS the root moved by 0.8 ps and the setup bands
+by about 4.5 ps, so most of that change lies in the shared trunk and its
+derate, which were not split further. With the reference taken out, the
+views themselves differ from flat timing by a few ps
+(``runs/views_and_flat.rst``, section After the fixes). On F7, whose root
+came about 30 ps early, the bands were about 34 ps at SS and FF.
 
-The clock slew that the tile's views assume was compared with F7's trunk,
-from which F11's and F13's differ by the root's branch at ``clktrunk_3``,
-by the trunk's routing rule and by its routing; their slews were not read. In flat timing of F7 the worst slew at the first clock buffers
-inside the tiles is 37.3 to 38.0 ps at SS and 27.2 to 27.7 ps at FF. A
-session of T11 alone, with the views' slew on ``clk``, gives 39.9 ps and
-30.5 ps at the same buffers.
+The clock slew that the tile's views assume was compared with F7's trunk and
+with F14's. In flat timing of F7 the worst slew at the first clock buffers
+inside the tiles is 37.3 to 38.0 ps at SS and 27.2 to 27.7 ps at FF, and in
+flat timing of F14 on T13 (a session of ``make flat-timing``'s loading, run
+for this reading only) 38.1 to 38.9 ps at SS and 28.2 to 29.2 ps at FF, at
+``clkbuf_0_clk/A`` in each tile. A session of T11 alone, with the views' slew
+on ``clk``, gives 39.9 ps and 30.5 ps at the same buffers; that session was
+not repeated on T13.
 
-Both readings pass on F13. If you clock the cluster registers at the tiles'
+Both readings pass on F14. If you clock the cluster registers at the tiles'
 mean arrival, as flat timing assumes, read the cluster ports from flat
-timing: through the views the cluster inputs read up to 8.0 ps better for
-setup at SS, and the cluster outputs up to 7.1 ps better for hold at FF,
-than flat timing has them.
+timing: through the views the cluster inputs read up to 3.4 ps better for
+setup at SS and up to 5.1 ps better for hold at FF than flat timing has
+them.
 
 Open items
 ----------

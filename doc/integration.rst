@@ -432,7 +432,26 @@ the three corrections.
 
 The fabric's own views are written with an ideal edge on its ``clk`` pin,
 because the slew there comes from your tree, so they leave out the effect of
-that slew on the first trunk buffer.
+that slew on the first trunk buffer. Its size was measured on F14 by writing
+the SS and FF views once more with the slew of the SDC's driver on ``clk``
+(19.7 ps at SS, 9.3 ps at FF, see `Clock`_), in sessions run for this
+reading only, and comparing them table by table with ``make handoff``'s:
+
+============================== ================= =================
+arcs of ``rtr_fabric_*.lib``   SS                FF
+============================== ================= =================
+clock-to-output (8,827 tables) +5.73 ps          +2.11 ps
+clock tree path (insertion)    +5.73 to +6.03 ps +2.11 to +2.49 ps
+setup checks (2,492 values)    -5.47 ps          -2.00 ps
+hold checks (2,492 values)     +6.02 ps          +2.22 ps
+output transitions             unchanged         unchanged
+============================== ================= =================
+
+Every arc of a kind moves by the same amount, so the slew only delays the
+whole tree. With a ``clk`` slew like the SDC's, add about 6 ps at SS and
+2 ps at FF to the views' insertion and clock-to-output delays, and take them
+from the setup checks and add them to the hold checks; with a sharper edge
+the shift is smaller.
 
 Views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -504,6 +523,7 @@ spares nor decaps. What stays open:
   the routings after it can move the root; on F14 the final stage reports
   it 0.4 ps after the tiles at SS and 6.3 ps after them at FF. Read the
   root's offset from the build you take (``make clock-skew``).
-* The fabric's views are written with an ideal edge on ``clk`` (see
-  `Views`_).
+* The fabric's views are written with an ideal edge on ``clk``; a slew
+  like the SDC's driver's delays every clocked arc by about 6 ps at SS and
+  2 ps at FF (see `Views`_).
 * Dynamic drop is not analysed, and the static drop counts no decap current.

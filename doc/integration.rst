@@ -510,10 +510,9 @@ Open items
 ----------
 
 T13 and F14 end ``SIGNOFF PASS``, and flat timing passes every group of F14
-on T13, in the working build of 2026-12-26 (``runs/base_layers.rst``). They
-have not yet been rebuilt by a release run from an empty ``build/``; release
-run 1.2 (``runs/release_1.2.rst``) rebuilt T11 and F13, which carry neither
-spares nor decaps. What stays open:
+on T13 (``runs/base_layers.rst``). Release run 1.3 (``runs/release_1.3.rst``)
+rebuilt both from an empty ``build/`` and passed every check. What stays
+open:
 
 * The top's hold at FF is its tightest sign-off figure, +5.2 ps, on a path
   inside the root (F14); in flat timing the root's own hold (+3.7 ps at FF)

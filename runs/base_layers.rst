@@ -203,9 +203,9 @@ cause of the margins under 2 ps was found, so they stay an open finding.
 Not checked
 -----------
 
-Release run 1.3, one ``make signoff`` from a clean checkout with an empty
-``build/``, has not been run, so T13 and F14 have not been rebuilt from
-nothing. Dynamic drop was not analysed, so the decaps' effect is not measured. Their
+Release run 1.3 (``runs/release_1.3.rst``), one ``make signoff`` from a
+clean checkout of ``e14ef2f`` with an empty ``build/``, rebuilt T13 and F14
+and passed every check after this record was written. Dynamic drop was not analysed, so the decaps' effect is not measured. Their
 leakage is from ngspice runs of the kit's extracted cell netlists, since the
 kit's Liberty has none, and sign-off's power and IR checks count no decap
 current. F14t's later stages were used only to try the flow.

@@ -104,4 +104,8 @@ stage (its slacks are that stage's two-corner figures before any repair)
 because the routed clock trunk wove down to M2 on the track inside the row
 channel's M4 strap pair and put the root 64 ps after the tiles; F14 is built
 again from the route stage with M4 blocked there. T13 and F14 passed their whole sign-off
-runs and every own check in one ``make signoff`` of the working build.
+runs and every own check, run by the targets of ``make signoff`` in the
+working build. Release run 1.3 (``runs/release_1.3.rst``, ``e14ef2f``)
+rebuilt T13 and F14 from an empty ``build/`` (the final DEFs, the top's
+database and the tile's views byte for byte) and passed both sign-offs and
+every own check.

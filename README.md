@@ -10,17 +10,20 @@ way back, so the global buffer gets one result per descriptor. One router tile,
 `rtr_tile`, is hardened and placed eight times as a two-by-four mesh, and the
 top, `rtr_fabric`, holds the root unit at the west end.
 
-Both levels are signed off on T13 and F14, the tile and the top built on it
-with spare cells, decap fill and two more supply straps in the tile: `SIGNOFF
-PASS` at the tile (27 checks) and at the top (30 checks), run by the
-targets of `make signoff` in the working build of this commit's flow
-(2026-12-26), with flat timing across both levels, skew, scan shift, the
-four-state reset simulation, layout figures, the IR budget, the power-virus
-toggle rates, the views against flat timing and the hand-off passing on the
-same build (`runs/base_layers.rst`). Release run 1.3, one `make signoff` from a clean
-checkout with an empty `build/`, has not been run on this commit; release run
-1.2 (`runs/release_1.2.rst`) signed off T11 and F13, which carry neither the
-spares nor the decaps. The tile holds 400 spare cells in 20 groups and the top
+This is release 1.3. Its figures come from release run 1.3
+(`runs/release_1.3.rst`): one `make signoff` from a clean checkout of commit
+`e14ef2f` with an empty `build/`, which took 2 hours 58 minutes (10,652 s) on
+this machine's 15 cores and rebuilt T13 and F14, the tile and the top built
+on it, with spare cells, decap fill and two more supply straps in the tile,
+as the working build had them (`runs/base_layers.rst`): the final DEFs,
+the top's database and the tile's views are equal byte for byte, and the
+GDS and SPEF files differ only in their dates. It
+ended `SIGNOFF PASS` at the tile (27 checks) and at the top (30 checks), with
+flat timing across both levels, skew, scan shift, the four-state reset
+simulation, layout figures, the IR budget, the power-virus toggle rates, the
+views against flat timing, the spare and decap reports, the mutant proofs
+and the hand-off all passing. The commits after `e14ef2f` change documents
+and records only. The tile holds 400 spare cells in 20 groups and the top
 280 in 14 groups (specification, section Spare cells). At the power virus the
 tile draws 18.61 mW and the fabric 156.08 mW at TT, and the static drop is
 0.292% on VDD and 0.326% on VSS inside the tile (half of T11's) and 0.951%
@@ -32,9 +35,8 @@ at commit `cdffb8b` (`runs/rtl_freeze.rst`).
 
 Figures name the run that made them (the run table is `runs/index.rst`; T13
 is the routed tile and F14 the routed top built on it). Slacks are
-sign-off's, one corner a session with its own extracted parasitics, from the
-targets of `make signoff` in the working build of this commit's flow on
-2026-12-26, which give every figure below.
+sign-off's, one corner a session with its own extracted parasitics. Every
+figure below was compared with release run 1.3 and equals it.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -75,8 +77,8 @@ FF view and the trunk's clock slew, so that they agree with flat timing
 (`runs/views_and_flat.rst`). The four mutants that survive the benches are
 proven equal to the design at their level's ports (`runs/mutant_proofs.rst`).
 Scan shift through all 34 chains and the four-state reset simulation pass on
-the final netlists of T11 and F13, and `make handoff` wrote the 21 views of
-both levels from T11 and F13 and read each back. Each level's workload run
+the final netlists of T13 and F14, and `make handoff` wrote the 21 views of
+both levels from T13 and F14 and read each back. Each level's workload run
 ends with a power virus whose window sign-off's power check reads, and
 `make virus-activity-tile` and `virus-activity-fabric` hold its toggle rates
 to the specification's minimums (`runs/power_virus.rst`).
@@ -89,9 +91,6 @@ and give their leakage from `make decap-cells`.
 
 `signoff/pending` is empty. Open, without a row:
 
-- Release run 1.3, one `make signoff` from a clean checkout with an empty
-  `build/`, has not been run on T13 and F14; the figures above come from the
-  working build, whose stages were rebuilt as their inputs changed.
 - The tile's margins are under 2 ps (setup +1.7 ps, hold +1.4 ps, T13), set
   by output ports against their budgets.
 - The top's hold at FF is its tightest sign-off figure (+5.2 ps, F14), on a
@@ -102,8 +101,9 @@ and give their leakage from `make decap-cells`.
 - The clock is levelled on the first routing's extracted wires, and the
   later routings can move the root against the tiles; the final stage
   reports the arrivals without acting on them.
-- The fabric's views are written with an ideal edge on `clk`
-  (`doc/integration.rst`, section Views).
+- The fabric's views are written with an ideal edge on `clk`; with the
+  SDC driver's slew there every clocked arc moves by about 6 ps at SS and
+  2 ps at FF (`doc/integration.rst`, section Views).
 - Dynamic drop is not analysed, so the decaps' effect is not measured, and
   sign-off's power and static drop count no decap current (the kit's Liberty
   has no decap cells).
@@ -151,8 +151,8 @@ against flat timing (`view-difference`), the spare and decap reports
 (`spares-*`, `decap-*`) and the mutant proofs (`mutant-proofs`). Once the tile is final, its sign-off and
 its own checks run beside the top's layout; once the top is final, its
 sign-off, the hand-off views and the checks across both levels run side by
-side. Release run 1.2 took 3 hours 5 minutes (11,098 s) from an empty
-`build/` on this machine's 15 cores (`runs/release_1.2.rst`).
+side. Release run 1.3 took 2 hours 58 minutes (10,652 s) from an empty
+`build/` on this machine's 15 cores (`runs/release_1.3.rst`).
 
 ## Layout of the repository
 

@@ -35,6 +35,15 @@ eco-bench-tile: eco-src
 eco-bench-fabric: eco-src
 	$(SIGNOFF) run signoff/rtr_fabric_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/rtr_fabric_eco.bench
 
+# Murphi protocol models of the patched copy, outside CI as make model
+# The patched message model adds the fence run message_fence to the frozen
+# runs. The summary is kept beside the copy, which eco-src replaces whole.
+.PHONY: eco-model
+eco-model: eco-src
+	status=0; $(ECO_SRC)/model/run_models.sh || status=1; \
+	mkdir -p build/eco/model && cp $(ECO_SRC)/build/model/summary.txt build/eco/model/summary.txt || status=1; \
+	exit $$status
+
 # Metal-only change of both levels: T14 on T13, F15 on F14 with T14's views
 ECO_TILE ?= build/rtr_tile_eco
 ECO_FABRIC ?= build/rtr_fabric_eco

@@ -21,7 +21,7 @@ cell spare_g12_2 A1=eco_tile_ctrl_write A2=_00045_ B1=eco_tile_ctrl_write_n B2=e
 cell spare_g02_18 A=eco_local_fence_hold_n B=net3280 Y=eco_local_fence_next     # rtr_register_node: rst_n ? ... : 1'b0
 cell spare_g02_6 A=net3503 Y=eco_scan_en_n                                      # scan select of local_fence: ~scan_en
 cell spare_g02_2 A1=net3503 A2=net6049 B1=eco_scan_en_n B2=eco_local_fence_next Y=eco_local_fence_d  # scan select of local_fence: scan_en ? chain 1 : next state
-cell spare_g02_7 CLK=clknet_leaf_9_clk_regs D=eco_local_fence_d QN=eco_local_fence_n  # rtr_register_node: local_fence (TILE_CTRL[0]), QN gives ~local_fence
+cell spare_g02_7 CLK=clknet_leaf_12_clk_regs D=eco_local_fence_d QN=eco_local_fence_n  # rtr_register_node: local_fence (TILE_CTRL[0]), QN gives ~local_fence
 move answer_data\[0\]_reg/SI eco_local_fence_n                                  # scan chain 1: local_fence shifts into answer_data[0]
 
 # Read decode

@@ -60,10 +60,10 @@ rtr_tile_eco,core_area_um2,8624.14
 rtr_tile_eco,die_area_um2,9038.21
 rtr_tile_eco,excepted_endpoints,0
 rtr_tile_eco,exceptions,2
-rtr_tile_eco,hold_slack_ns,0.001563
+rtr_tile_eco,hold_slack_ns,0.001412
 rtr_tile_eco,period_ns,0.889
-rtr_tile_eco,power_mw,18.6136
-rtr_tile_eco,setup_slack_ns,-0.001113
+rtr_tile_eco,power_mw,18.6159
+rtr_tile_eco,setup_slack_ns,0.001595
 rtr_tile_eco,synth_cells,24667
 rtr_tile_eco,timed_endpoints,20966
-rtr_tile_eco,wire_length_um,222245
+rtr_tile_eco,wire_length_um,222269

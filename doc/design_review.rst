@@ -362,10 +362,17 @@ Review of release 1.4
    * - E4
      - The fence flop's clock load on a leaf with under 2 ps of slack could
        break the tile's timing, which has +1.7 ps at release 1.3.
-     - The flop takes ``clknet_leaf_9_clk_regs``, whose registers had
-       27.5 ps of setup and 28.9 ps of hold slack.
-     - Sign-off's timing of T14 and the leaf's insertion before and after
-       (``runs/eco_1_4.rst``, section The clock leaf).
-     - Missed. T14 holds +1.6 ps of hold, but its output setup misses by
-       1.1 ps at SS: the leaf's change moved the register that the output
-       budgets are measured from by 2.7 ps (``runs/eco_1_4.rst``).
+     - The flop takes ``clknet_leaf_12_clk_regs``, whose registers had
+       +15.9 ps of setup at SS and +4.3 ps of hold at FF at their worst pin
+       on T13. On ``clknet_leaf_9_clk_regs`` (T14a) the tile's output
+       setup missed by 1.1 ps, since the output budgets' reference register
+       moved by 2.7 ps; ``clknet_leaf_10_clk_regs`` left 4 end-of-line
+       faults.
+     - Sign-off's timing of T14 and the leaf's insertion and slack before
+       and after (``runs/eco_1_4.rst``, sections The clock leaf and
+       Sign-off).
+     - Pass. T14 signs off with +1.6 ps of setup and +1.4 ps of hold, as
+       T13. The leaf's insertion rose by 3.5 ps at SS and 1.7 ps at FF, and
+       its registers keep +11.7 ps of setup and +1.7 ps of hold; the output
+       margins stand on the budgets' reference register
+       (``runs/eco_1_4.rst``).

@@ -437,24 +437,30 @@ Release 1.4's views
 ``make eco-handoff`` writes release 1.4's views into ``build/handoff_eco``
 in the same way, from T14 and F15. T14's LEF equals T13's byte for byte, so
 the top sees the same tile. Its Liberty views moved where the patch adds to
-a path at the ports, and nowhere else by more than 1.2 ps:
+a path at the ports or a port's path ends on the fence flop's clock leaf,
+and nowhere else by more than 1.2 ps:
 
 =================================== ============= =============
 arcs of ``rtr_tile_*.lib``          SS (ps)       FF (ps)
 =================================== ============= =============
-setup of ``west_rx_data``           up to +41.1   up to +21.3
-setup of ``east_rx_data``           up to +33.5   up to +17.4
-setup of ``vert_rx_data``           up to +27.7   up to +13.1
-setup and hold of ``tile_col``,     up to +42.2   up to +22.5
+setup of ``west_rx_data``           up to +41.0   up to +21.1
+setup of ``east_rx_data``           up to +33.3   up to +17.3
+setup of ``vert_rx_data``           up to +27.6   up to +12.9
+setup and hold of ``tile_col``,     up to +42.1   up to +22.4
 ``tile_row``
-clock to ``vert_tx_valid``          up to +2.7    up to +1.8
+hold of ``local_rx_vn``             up to +6.4    up to +1.3
+hold of ``local_rx_valid``          up to +0.7    up to +2.6
+clock to ``west_tx_valid``          up to +4.1    up to +1.2
 =================================== ============= =============
 
 The data inputs' setup grows where a head's mask reaches the local route
 term, which now passes the fence's AND gate; the largest figures are at the
-tables' largest slews and loads. ``vert_tx_valid``'s register is on the clock
-leaf that the fence flop joined (``runs/eco_1_4.rst``). ``tile_row`` and
-``tile_col`` are tied in the top, so their arcs time nothing there.
+tables' largest slews and loads. ``local_vn0_drop``, which ``local_rx_vn``
+and ``local_rx_valid`` reach, and ``west_tx_valid``'s register are on the
+clock leaf that the fence flop joined, whose insertion rose by 3.5 ps at SS
+and 1.7 ps at FF (``runs/eco_1_4.rst``, section The clock leaf).
+``tile_row`` and ``tile_col`` are tied in the top, so their arcs time
+nothing there.
 
 Corrections to the timing views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -580,6 +580,17 @@ repeats it from release 1.3's final databases. A change is made as follows:
    from an AO22 and an inverter in front of its ``D``, with its ``QN`` driving
    the next element's ``SI``. The chain list then gains one element and one
    inversion.
+#. Clock a spare flip-flop from a leaf of the register tree whose registers
+   have several ps of slack both ways at SS and FF, near the flop, and
+   route the leaf again whole. Its new load moves the leaf's insertion (by
+   3.5 ps at SS for ``LOCAL_FENCE`` on ``clknet_leaf_12_clk_regs``), and
+   with it the mean register arrival, so the register that the port
+   budgets count from (``at_mean_arrival``) may change; among the registers
+   nearest the mean, the late arrivals spread by about 3 ps, and every
+   output budget moves with the pick. Build the change and read sign-off's
+   output slack before choosing; the first leaf of release 1.4,
+   ``clknet_leaf_9_clk_regs``, moved the pick and missed output setup by
+   1.1 ps.
 #. Sign the change off with its own configuration
    (``signoff/rtr_tile_eco.toml``, ``signoff/rtr_fabric_eco.toml``). Its
    ``[frozen]`` table starts from the 1.3 final DEF, keeps the base layers,

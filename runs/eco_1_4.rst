@@ -149,10 +149,12 @@ x 55.8 um) goes. M5 and V4 therefore count as changed masks of the tile;
 tiles as macros, so the fabric's changed masks are the root patch's (M1 to
 M4 and V1 to V3) together with T14's.
 
-The ECO stage takes about 6 minutes for the tile (apply 10 s, route 228 s on
-8 threads, copy 6 s, check 70 s, final layout 20 s) and 2 minutes for the
-top, against 2 hours 58 minutes for release run 1.3, which built and signed
-off both levels from an empty ``build/``.
+The ECO stage took 5 minutes 16 s for the tile, from the patched database
+to the final GDS (route 207 s on 8 threads, copy 6 s, check 81 s, final
+layout 17 s), and about 2 minutes for the top, against 2 hours 58 minutes
+for release run 1.3, which built and signed off both levels from an empty
+``build/``. The tile's check takes about 31 GB and the top's about 17 GB,
+so ``make signoff`` runs each ECO layout while no other layout runs.
 
 Timing through the patch
 ------------------------
@@ -167,13 +169,13 @@ the input port:
 =================================== ============ ============
 path through                        setup SS ps  hold FF ps
 =================================== ============ ============
-west route term (``_09685_``)       +27.7        +106.7
-vert route term (``_09663_``)       +37.6        +114.2
+west route term (``_09685_``)       +27.8        +106.7
+vert route term (``_09663_``)       +37.7        +104.8
 east route term (``_09716_``)       +77.8        +105.1
-``LOCAL_FENCE`` to its loads        +553.1       +48.3
-``TILE_CTRL`` and ``TILE_ID`` reads +205.8       +76.8
-worst of the tile's patch           +27.7        +19.7
-worst of the top's patch            +142.5       +39.6
+``LOCAL_FENCE`` to its loads        +551.8       +52.9
+``TILE_CTRL`` and ``TILE_ID`` reads +207.7       +76.9
+worst of the tile's patch           +27.8        +20.3
+worst of the top's patch            +143.0       +39.0
 =================================== ============ ============
 
 No path through the patch touches an architectural bound: the route terms
@@ -181,7 +183,7 @@ sit in the cycle in which a head is written into its buffer, and the read
 data in the register node's answer register, as in release 1.3. The scan
 select's inputs are held by case analysis in functional mode. In shift mode
 the path from ``LOCAL_FENCE`` to ``answer_data[0]``'s ``SI`` holds by
-50.4 ps at FF; its predecessor on the chain is a register of a gated slot,
+51.3 ps at FF; its predecessor on the chain is a register of a gated slot,
 whose clock OpenSTA stops under the shift mode's case analysis, so that
 path is timed by sign-off's shift timing alone.
 
@@ -191,32 +193,66 @@ session):
 ======= ========================= =========================
 level   setup at SS               hold at FF
 ======= ========================= =========================
-tile    -1.1 ps (T13 +1.7 ps)     +1.6 ps (T13 +1.4 ps)
+tile    +1.6 ps (T13 +1.7 ps)     +1.4 ps (T13 +1.4 ps)
 top     +20.5 ps (F14 +21.2 ps)   +5.0 ps (F14 +5.2 ps)
 ======= ========================= =========================
 
 The tile's worst setup path is an output port against its budget, as in
-T13, and its data arrive as in T13; the budget moved (section Sign-off).
+T13, and its data arrive as in T13 (section Sign-off).
 
 The clock leaf
 --------------
 
-``LOCAL_FENCE`` takes its clock from ``clknet_leaf_9_clk_regs``, the leaf of
-the register node's read-data and scratch registers, whose worst register
-had 27.5 ps of setup and 28.9 ps of hold slack before the change. The new
-load and the leaf's new wiring move its registers' insertion as follows
-(propagated clock, sign-off's parasitics, the capture clock of each
-register's worst path):
+``LOCAL_FENCE`` takes its clock from ``clknet_leaf_12_clk_regs``. The leaves
+whose buffers lie nearest the fence flop (``spare_g02_7``, at x 56.1 um,
+y 10.5 um) were compared on T13 by the worst slack at any pin of their
+registers (``D``, ``SI`` and ``QN``), from sign-off's functional timing with
+its parasitics, one corner a session:
+
+=========================== ========= ========= ======== ========= ========
+leaf                        buffer    setup SS  hold SS  setup FF  hold FF
+                            away
+=========================== ========= ========= ======== ========= ========
+``clknet_leaf_9_clk_regs``  7.9 um    +11.3 ps  +20.2 ps +95.0 ps  +5.9 ps
+``clknet_leaf_10_clk_regs`` 22.0 um   +49.5 ps  +24.7 ps +427.9 ps +5.8 ps
+``clknet_leaf_12_clk_regs`` 23.4 um   +15.9 ps  +20.2 ps +89.3 ps  +4.3 ps
+``clknet_leaf_8_clk_regs``  24.5 um   +7.8 ps   +23.3 ps +93.8 ps  +5.6 ps
+=========================== ========= ========= ======== ========= ========
+
+Three of them were built:
+
+=========================== ===================================================
+leaf                        outcome
+=========================== ===================================================
+``clknet_leaf_9_clk_regs``  T14a: routed with no fault on the patch's nets,
+                            and failed sign-off's ``slack``: the output
+                            budgets' reference register moved (section
+                            Sign-off), and the worst output missed by 1.1 ps
+                            at SS; F15a on its views failed ``levels`` alone
+``clknet_leaf_10_clk_regs`` 4 end-of-line faults on ``_10035_``, on M3 at
+                            x 55.87 um, y 10.54 um, beside the fence flop
+``clknet_leaf_12_clk_regs`` T14: routed with no fault on the patch's nets,
+                            and T14 and F15 sign off
+``clknet_leaf_8_clk_regs``  not built
+=========================== ===================================================
+
+The new load and the leaf's new wiring, which now reaches 23 um further to
+the fence flop, move its registers' insertion as follows (propagated clock,
+sign-off's parasitics, the capture clock of each register's worst path):
 
 ===== ============================ ============================
       T13                          T14
 ===== ============================ ============================
-SS    169.8 ps (167.6 to 171.9)    171.2 ps (168.6 to 173.7)
-FF    113.0 ps (110.1 to 115.3)    114.0 ps (110.7 to 117.1)
+SS    173.1 ps (171.6 to 174.4)    176.6 ps (175.6 to 179.3)
+FF    118.9 ps (116.7 to 120.7)    120.6 ps (119.4 to 123.7)
 ===== ============================ ============================
 
-The leaf's mean insertion rises by 1.4 ps at SS and 1.0 ps at FF, and its
-spread by 0.8 and 1.2 ps, since the whole leaf is routed again.
+The leaf's mean insertion rises by 3.5 ps at SS and 1.7 ps at FF, where
+leaf 9's rose by 1.4 and 1.0 ps. Its registers' worst setup at SS falls
+from +15.9 to +11.7 ps, and their worst hold at FF from +4.3 to +1.7 ps, on
+the input path from ``local_rx_valid`` to ``local_vn0_drop``, which is
+timed against the local port's input budget. The tile's worst hold stays
++1.4 ps, elsewhere, as on T13.
 
 The base
 --------
@@ -251,41 +287,57 @@ Sign-off
 ======================== ======================================= ========================================
 check                    T14 (``signoff/rtr_tile_eco.toml``)     F15 (``signoff/rtr_fabric_eco.toml``)
 ======================== ======================================= ========================================
-verdict                  ``SIGNOFF FAIL``, 27 passed             ``SIGNOFF FAIL``, 30 passed
-failed                   ``slack``: output setup at SS,          ``levels`` (T14's run says FAIL)
-                         -1.1 ps on ``local_tx_data[45]``
-                         and three more outputs (below)
+verdict                  ``SIGNOFF PASS``, 28 passed             ``SIGNOFF PASS``, 31 passed
 routing, drc, lvs        pass                                    pass
 frozen and goals         pass: V4 and M5 to M9 held but          pass: V4 and M5 to M9 held; 0 cells
                          ``_05053_``; 0 cells added, removed,    added, removed, resized or moved;
                          resized or moved; 49 nets routed again  8 nets routed again
+levels                   not applicable (no hardened block)      pass (T14's run)
 equiv, rtl, gatesim      pass                                    pass
 bench, coverage, mutants pass (100% lines and branches; 100%     pass (99.4% lines, 98.5% branches;
                          of mutants, 90% of control)             93.3% of mutants, 100% of control)
-timing                   -1.1 ps setup, +1.6 ps hold             +20.5 ps setup, +5.0 ps hold
-power, ir                18.61 mW; 0.326% on VSS as T13          156.13 mW; 1.153% on VSS as F14
+timing                   +1.6 ps setup, +1.4 ps hold             +20.5 ps setup, +5.0 ps hold
+power, ir                18.62 mW; 0.326% on VSS as T13          156.14 mW; 1.154% on VSS (F14 1.153%)
 ======================== ======================================= ========================================
 
+The figures are those of the working build's runs (``signoff run
+--record``, rows of ``runs/signoff.csv``), and release run 1.4 repeats them
+(``runs/release_1.4.rst``).
+
 T14's output paths are as long as T13's: ``local_tx_data[45]`` arrives at
-409.5 ps in both. Its budget is measured from the register whose clock
-arrival lies nearest the mean of all registers at every corner (the SDC's
-``at_mean_arrival``), and that register changed with the fence flop's leaf:
-T13's was ``u_vert_buffer.u_sum_slots.g_slot[0].data[56]``, at 199.1 ps at
-SS, and T14's is ``u_merge_unit.entry_arrived[11]``, at 196.4 ps, so every
-output budget of the tile tightened by 2.7 ps at SS, and T13's +1.7 ps on
-this output became -1.1 ps. Sign-off's mean register arrival moved by
-0.07 ps at SS (182.43 to 182.50 ps). Taking
-the fence flop's clock from the neighbouring leaf ``clknet_leaf_10_clk_regs``
-was tried, and left 4 end-of-line faults on ``_10035_``; its timing was not
-measured. The tile's output margins were under 2 ps at release 1.3 already
-(README, section Status), and no metal-only change can widen them here.
+409.5 ps in both, and it is the worst output again (+1.6 ps at SS). The
+outputs' budgets count from one register's clock arrival: the SDC's
+``at_mean_arrival`` picks the register whose arrival, midway between its
+early and late arrival, lies nearest the mean of all registers, and OpenSTA
+times each output against that register's late arrival. In T14's SS
+timing the 100 registers nearest the mean lie within 0.14 ps of it, and
+their late arrivals span 196.2 to 199.7 ps; about 90 of them are 197.6 ps
+or later, which the worst output needs.
+
+* T13's pick was ``u_vert_buffer.u_sum_slots.g_slot[0].data[56]``, whose
+  late arrival is 199.1 ps at SS.
+* With the fence flop on ``clknet_leaf_9_clk_regs`` the mean moved by
+  0.07 ps (182.43 to 182.50 ps), the pick became
+  ``u_merge_unit.entry_arrived[11]`` at 196.4 ps, every output budget
+  tightened by 2.7 ps, and the worst output missed by 1.1 ps.
+* With the fence flop on ``clknet_leaf_12_clk_regs`` the pick is
+  ``u_merge_unit.entry_sum[17]`` at 199.1 ps. The next register in the
+  ranking, ``u_merge_unit.entry_parent[0]``, lies 0.001 ps further from the
+  mean and arrives at 196.6 ps.
+
+The tile's output margins therefore follow which register the pick lands
+on, and any later change of the tile's clock tree can move them by up to
+3 ps either way. They were under 2 ps at release 1.3 already (README,
+section Status), and no metal-only change can widen them here.
 
 Own checks
 ----------
 
 ``make eco-own-checks`` runs the base's own checks on T14 and F15, with
 their outputs in folders of their own (``build/*_eco``). All passed in the
-working build on the final T14 and F15:
+working build on the final T14 and F15 (the clusters' flat hold at FF fell
+from +7.8 to +4.1 ps with the leaf's later capture of ``local_rx_valid`` and
+``local_rx_vn``):
 
 =========================== =================================================
 check                       result on T14 and F15
@@ -296,21 +348,23 @@ four-state reset            every control output known after reset, both
                             levels
 flat timing                 every group and mode; tile copies +4.2 ps setup
                             and +4.0 ps hold at FF, root +20.5 ps setup and
-                            +5.0 ps hold at FF, clusters +21.5 ps setup and
-                            +7.8 ps hold at FF
+                            +4.1 ps hold at FF, clusters +21.2 ps setup and
+                            +4.1 ps hold at FF (F15a: +5.0 and +7.8 ps of
+                            hold)
 skew                        39.7 ps at SS and 40.3 ps at FF, root 2.3 ps
                             after the tiles at SS
 layout figures              every figure within its limit
-IR maps and budget          tile 0.292% and 0.326%, top 0.951% and 1.153%,
-                            as release 1.3
+IR maps and budget          tile 0.292% and 0.326%, top 0.951% and 1.154%;
+                            summed at 1.25 times the power 1.553% and
+                            1.849%, against 3%
 power-virus toggle rates    both levels above the specification's minimums
 spare and decap reports     22 of the tile's spares and 3 of the top's used,
                             every other spare free; decaps as release 1.3
 hand-off                    ``make eco-handoff``: 21 files in
                             ``build/handoff_eco``, each read back
 views against flat timing   cluster ports through T14's views: at most
-                            5.65 ps optimistic at SS setup (F14 3.39) and
-                            3.48 ps at FF hold (F14 5.11)
+                            5.89 ps optimistic at SS setup (F14 3.39) and
+                            4.69 ps at FF hold (F14 5.11)
 =========================== =================================================
 
 What was not checked
@@ -324,12 +378,17 @@ What was not checked
 * The tile bench dates a ``TILE_CTRL`` write from its input's credit pulse,
   which is one cycle off for a write that leaves its buffer during the three
   credit pulses after reset. No run writes ``TILE_CTRL`` then.
-* The Murphi run ``message_fence`` was run outside ``make model``, which runs
-  the frozen models; ``message_routes`` was not run again.
+* The Murphi models of the patched copy run in ``make eco-model``, outside
+  CI as ``make model`` is. In the working build all 23 runs passed, among
+  them ``message_fence`` (6,046,517 states, 280 s) and ``message_routes``
+  (2,688,609 states).
 * Release run 1.4, ``make signoff`` from a clean checkout with an empty
   ``build/``, base and change together, was not made. T14 and F15 were built
   by ``make eco-final`` on the working build's T13 and F14, whose final files
   match release 1.3's digests, and signed off there.
-* The timing of the trial with ``clknet_leaf_10_clk_regs`` was not measured,
-  since its routing already failed.
+* The timing of the builds with ``clknet_leaf_10_clk_regs`` was not
+  measured, since their routing already failed, and
+  ``clknet_leaf_8_clk_regs`` was not built.
+* The output budgets' reference register is the one ``at_mean_arrival``
+  picks, and T14's margins stand on that pick (section Sign-off).
 * Mutant proofs read the RTL only and were not run on the patched copy.

@@ -24,7 +24,8 @@ T11   tile    4         final   +1.5     0         +1.1      0        0     4,38
 T12   tile    4         final   +1.3     0         -1.9      0        0     4,387.2      Power virus and IR drop at it
 T13a  tile    4         final   +1.6     0         -1.6      0        0     4,487.1      Spare cells, edge straps and decap
 T13   tile    4         final   +1.7     0         +1.4      0        0     4,487.2      Spare cells, edge straps and decap
-T14   tile    4         final   -1.1     -0.002    +1.6      0        0     4,487.2      Metal-only change of release 1.4
+T14a  tile    4         final   -1.1     -0.002    +1.6      0        0     4,487.2      Metal-only change of release 1.4
+T14   tile    4         final   +1.6     0         +1.4      0        0     4,487.2      Metal-only change of release 1.4
 F1    fabric  6         place   -606     n/a       n/a       n/a      n/a   n/a          First synthesis of the fabric top
 F2    fabric  4         place   +43.8    0         +0.1      n/a      n/a   2,204        First synthesis of the fabric top
 F3    fabric  4         final   -34.8    n/a       +2.6      0        0     2,454.8      Clock tree and routing of the fabric
@@ -41,6 +42,7 @@ F13   fabric  4         final   +21.5    0         +3.6      0        0     2,43
 F14t  fabric  4         trim    n/a      n/a       n/a       0        0     n/a          Spare cells, edge straps and decap
 F14a  fabric  4         eco     -46.0    n/a       -43.8     0        0     n/a          Spare cells, edge straps and decap
 F14   fabric  4         final   +21.2    0         +5.2      0        0     2,505.6      Spare cells, edge straps and decap
+F15a  fabric  4         final   +20.5    0         +5.0      0        0     2,505.6      Metal-only change of release 1.4
 F15   fabric  4         final   +20.5    0         +5.0      0        0     2,505.6      Metal-only change of release 1.4
 ===== ======= ========= ======= ======== ========= ========= ======== ===== ============ ===========================
 
@@ -114,8 +116,11 @@ every own check.
 
 T14 and F15 are release 1.4's metal-only change on T13 and F14
 (``runs/eco_1_4.rst``): 22 spares of the tile and 3 of the top connected by
-netlist patches, with no cell added, removed, moved or resized. T14's output
-paths are as long as T13's, and its WNS comes from a move of the outputs'
-budget reference (``runs/eco_1_4.rst``, section Sign-off). T14 and F15 were built and signed off in the working build
-by ``make eco-final`` and the ECO configurations; release run 1.4 has not
-been made.
+netlist patches, with no cell added, removed, moved or resized. T14a is the
+first build, with the fence flop clocked from ``clknet_leaf_9_clk_regs``,
+and F15a the top on its views: T14a's output paths are as long as T13's,
+and its WNS comes from a move of the outputs' budget reference, so F15a
+failed sign-off's ``levels`` alone. T14 takes the fence flop's clock from
+``clknet_leaf_12_clk_regs`` and passed its whole sign-off run, as did F15 on
+its views; both passed every own check. They were built in the working
+build by ``make eco-final`` and signed off by the ECO configurations.

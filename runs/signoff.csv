@@ -30,7 +30,7 @@ rtr_fabric_eco,excepted_endpoints,0
 rtr_fabric_eco,exceptions,2
 rtr_fabric_eco,hold_slack_ns,0.005039
 rtr_fabric_eco,period_ns,0.889
-rtr_fabric_eco,power_mw,156.126
+rtr_fabric_eco,power_mw,156.144
 rtr_fabric_eco,setup_slack_ns,0.020546
 rtr_fabric_eco,synth_cells,12227
 rtr_fabric_eco,timed_endpoints,21168

@@ -150,3 +150,27 @@ eco-own-checks:
 	$(MAKE) $(ECO_GROUP_FLAGS) eco-handoff || status=1; \
 	$(MAKE) $(ECO_GROUP_FLAGS) eco-level-checks || status=1; \
 	exit $$status
+
+# Timing through each level's patch, from the ECO sign-off runs' parasitics
+# The excerpts runs/excerpts/eco_patch_timing_*.txt are these reports.
+ECO_PATCH_TIMING ?= build/eco/patch_timing
+.PHONY: eco-patch-timing
+eco-patch-timing:
+	@mkdir -p $(ECO_PATCH_TIMING)
+	@for level in tile fabric; do \
+	  if [ $$level = tile ]; then \
+	    db=$(ECO_TILE_BUILD); sdc=constraints/rtr_tile_func.sdc; par=$(ECO_TILE_SIGNOFF)/parasitics; libs=""; \
+	    title="T14's final database with sign-off's SS and FF parasitics"; \
+	  else \
+	    db=$(ECO_FABRIC_BUILD); sdc=constraints/rtr_fabric_func.sdc; par=$(ECO_FABRIC_SIGNOFF)/parasitics; \
+	    libs="SS=$(ECO_TILE_VIEWS)/rtr_tile_SS.lib FF=$(ECO_TILE_VIEWS)/rtr_tile_FF.lib"; \
+	    title="F15's final database with T14's views and sign-off's SS and FF parasitics"; \
+	  fi; \
+	  THREADS=2 PATCH_MACRO_LIBS="$$libs" PATCH_DB=$$db/6_final.odb PATCH_SDC=$$sdc PATCH_PARASITICS=$$par \
+	    PATCH_TOUCHED=$$db/touched_nets.txt PATCH_REPORT=$(ECO_PATCH_TIMING)/$$level.rpt \
+	    openroad -no_init -no_splash -exit eco/patch_timing.tcl > $(ECO_PATCH_TIMING)/$$level.log 2>&1 \
+	    || { tail -5 $(ECO_PATCH_TIMING)/$$level.log; exit 1; }; \
+	  { echo "# eco/patch_timing.tcl on $$title, functional mode (slacks in ps)"; cat $(ECO_PATCH_TIMING)/$$level.rpt; } \
+	    > $(ECO_PATCH_TIMING)/eco_patch_timing_$$level.txt; \
+	  echo "eco-patch-timing: wrote $(ECO_PATCH_TIMING)/eco_patch_timing_$$level.txt"; \
+	done

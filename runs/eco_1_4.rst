@@ -301,8 +301,11 @@ power, ir                18.62 mW; 0.326% on VSS as T13          156.14 mW; 1.15
 ======================== ======================================= ========================================
 
 The figures are those of the working build's runs (``signoff run
---record``, rows of ``runs/signoff.csv``), and release run 1.4 repeats them
-(``runs/release_1.4.rst``).
+--record``, rows of ``runs/signoff.csv``). Release run 1.4
+(``runs/release_1.4.rst``), ``make signoff`` from a clean checkout of
+``47188d0`` with an empty ``build/``, built the base and both changes again,
+with T14's and F15's final DEFs and databases equal to these byte for byte,
+and repeated every figure.
 
 T14's output paths are as long as T13's: ``local_tx_data[45]`` arrives at
 409.5 ps in both, and it is the worst output again (+1.6 ps at SS). The
@@ -382,10 +385,6 @@ What was not checked
   CI as ``make model`` is. In the working build all 23 runs passed, among
   them ``message_fence`` (6,046,517 states, 280 s) and ``message_routes``
   (2,688,609 states).
-* Release run 1.4, ``make signoff`` from a clean checkout with an empty
-  ``build/``, base and change together, was not made. T14 and F15 were built
-  by ``make eco-final`` on the working build's T13 and F14, whose final files
-  match release 1.3's digests, and signed off there.
 * The timing of the builds with ``clknet_leaf_10_clk_regs`` was not
   measured, since their routing already failed, and
   ``clknet_leaf_8_clk_regs`` was not built.

@@ -124,3 +124,6 @@ failed sign-off's ``levels`` alone. T14 takes the fence flop's clock from
 ``clknet_leaf_12_clk_regs`` and passed its whole sign-off run, as did F15 on
 its views; both passed every own check. They were built in the working
 build by ``make eco-final`` and signed off by the ECO configurations.
+Release run 1.4 (``runs/release_1.4.rst``, ``47188d0``) rebuilt T13, F14,
+T14 and F15 from an empty ``build/`` (the final DEFs and databases byte for
+byte) and passed all four sign-offs and every own check.

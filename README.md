@@ -43,22 +43,26 @@ netlist patches connect 22 of the tile's spares and 3 of the top's to
 T13's and F14's routed databases, with no cell added, removed, moved or
 resized (`runs/eco_1_4.rst`). T14 and F15 are the changed tile and top.
 
-**1.4 is not signed off.** Its sign-off runs on the working build gave:
+**1.4 is signed off.** Its sign-off runs on the working build gave:
 
-| level | verdict | failed | passed, among them |
-|---|---|---|---|
-| tile (T14) | `SIGNOFF FAIL`, 27 passed | `slack`: output setup at SS, -1.1 ps on `local_tx_data[45]` and 3 more outputs | routing, drc, lvs, bench, coverage, mutants, equiv, rtl, gatesim, frozen, hold (+1.6 ps), power (18.61 mW), ir |
-| top (F15) | `SIGNOFF FAIL`, 30 passed | `levels` (T14 not passed) | routing, drc, bench, coverage, mutants, equiv, rtl, gatesim, frozen, timing (+20.5 ps setup, +5.0 ps hold), power (156.13 mW), ir |
+| level | verdict | among the checks |
+|---|---|---|
+| tile (T14) | `SIGNOFF PASS`, 28 passed | routing, drc, lvs, frozen and goals (0 cells added, removed, resized or moved; 49 nets routed again), bench, coverage, mutants, equiv, rtl, gatesim, timing (+1.6 ps setup, +1.4 ps hold), power (18.62 mW), ir |
+| top (F15) | `SIGNOFF PASS`, 31 passed | routing, drc, lvs, frozen and goals (8 nets routed again), levels, bench, coverage, mutants, equiv, rtl, gatesim, timing (+20.5 ps setup, +5.0 ps hold), power (156.14 mW), ir |
 
-T14's output paths are as long as T13's. The outputs' budgets are measured
-from the register nearest the mean clock arrival, and with the fence flop
-on its leaf that register changed, which took 2.7 ps off every output
-budget of the tile at SS; T13 had +1.7 ps (`runs/eco_1_4.rst`, section
-Sign-off). All of the project's own checks pass on T14 and F15.
-Release run 1.4 (`make signoff` from a clean checkout, base and change) has
-not been made. Masks that 1.4 changes: the tile's M1 to M4 and V1 to V3,
-and M5 and V4 at one net (`_05053_`); M6 and up are release 1.3's. At the
-top, the root's M1 to M4 and V1 to V3, with the tiles' as above.
+Every own check passes on T14 and F15 (`make eco-own-checks`), and `make
+eco-model` passes all 23 Murphi runs of the patched models, the fence run
+among them. Release run 1.4 (`make signoff` from a clean checkout of `47188d0` with an
+empty `build/`) rebuilt releases 1.3 and 1.4 and passed all four sign-offs
+and every own check in 17,630 s; its T14 and F15 final DEFs and databases
+equal the working build's byte for byte (`runs/release_1.4.rst`). The fence flop takes its clock
+from `clknet_leaf_12_clk_regs`. With it on `clknet_leaf_9_clk_regs` (T14a),
+the register that the outputs' budgets count from changed, and the tile
+missed output setup by 1.1 ps; T14's output margins stand on that register
+(`runs/eco_1_4.rst`, section Sign-off). Masks that 1.4 changes: the tile's
+M1 to M4 and V1 to V3, and M5 and V4 at one net (`_05053_`); M6 and up are
+release 1.3's. At the top, the root's M1 to M4 and V1 to V3, with the
+tiles' as above.
 
 To build release 1.3 alone, run `make tile-final tile-views fabric-final`
 (or `make signoff` for the base's sign-off as well; it now goes on to
@@ -127,9 +131,17 @@ and give their leakage from `make decap-cells`.
 
 `signoff/pending` is empty. Open, without a row:
 
-- Release 1.4 (T14, F15) misses the tile's output setup by 1.1 ps at SS,
-  since its outputs' budget reference moved by 2.7 ps, and so the top's
-  `levels`; release run 1.4 has not been made (`runs/eco_1_4.rst`).
+- Release 1.4: the default mutant draw of the tile holds no mutant of the
+  new logic (another seed draws one, which the bench catches), the mutant
+  proofs were not run on the patched copy, and the tile bench's credit-pulse
+  dating of a `TILE_CTRL` write is one cycle off right after reset
+  (`runs/eco_1_4.rst`, section What was not checked).
+- Release 1.4's tile keeps T13's output margin (+1.6 ps at SS) because the
+  register that `at_mean_arrival` picks as the outputs' budget reference
+  arrives late (199.1 ps); the late arrivals of the 100 registers nearest
+  the mean spread from 196.2 to 199.7 ps, so a change of the tile's clock
+  tree can move every output budget by up to 3 ps (`runs/eco_1_4.rst`,
+  section Sign-off).
 
 - The tile's margins are under 2 ps (setup +1.7 ps, hold +1.4 ps, T13), set
   by output ports against their budgets.
@@ -192,11 +204,18 @@ skew across the hierarchy (`flat-timing`, `clock-skew`), layout figures
 (`layout-figures-*`), the IR maps and the two levels' summed drop (`ir-maps`,
 `ir-budget`), the power-virus toggle rates (`virus-activity-*`), the views
 against flat timing (`view-difference`), the spare and decap reports
-(`spares-*`, `decap-*`) and the mutant proofs (`mutant-proofs`). Once the tile is final, its sign-off and
-its own checks run beside the top's layout; once the top is final, its
-sign-off, the hand-off views and the checks across both levels run side by
-side. Release run 1.3 took 2 hours 58 minutes (10,652 s) from an empty
-`build/` on this machine's 15 cores (`runs/release_1.3.rst`).
+(`spares-*`, `decap-*`) and the mutant proofs (`mutant-proofs`). It then
+builds release 1.4 on that base (T14 and F15), signs both off, holds the
+base to release 1.3's digests (`eco-base-check`) and runs every own check
+on the changed levels (`eco-own-checks`). Once the tile is final, T14 is
+routed and checked beside the tile's views, since its rule check alone
+takes about 31 GB; the tile's sign-off and own checks then run beside the
+top's layout, and once the top is final, its sign-off, the hand-off views,
+the checks across both levels and T14's sign-off run side by side, with
+F15's layout after them. Release run 1.3 took 2 hours 58 minutes (10,652 s) from an empty
+`build/` on this machine's 15 cores (`runs/release_1.3.rst`), and release
+run 1.4, which builds and signs off release 1.4 as well, 4 hours 54 minutes
+(17,630 s; `runs/release_1.4.rst`).
 
 ## Layout of the repository
 

@@ -74,7 +74,7 @@ $(TILE_BUILD)/6_3_closure.odb: $(TILE_BUILD)/stamps/6_3_closure.sha256
 	@cat $(TILE_BUILD)/reports/6_eco_summary.txt
 
 # Port window plan and its ECO
-TILE_WINDOW_SCRIPTS := flow/rtr_tile/window.sh flow/rtr_tile/window.tcl flow/rtr_tile/window_plan.py \
+TILE_WINDOW_SCRIPTS := flow/rtr_tile/window.sh flow/rtr_tile/window.tcl flow/rtr_tile/trial.tcl flow/rtr_tile/hold_trim.tcl flow/rtr_tile/window_plan.py \
   flow/rtr_tile/window_extract.tcl constraints/rtr_tile_func.sdc constraints/rtr_tile_func_1g2.sdc constraints/rtr_tile_shift.sdc
 $(eval $(call tile_stamp,6_4_plan,$(TILE_BUILD)/6_3_closure.odb $(TILE_WINDOW_SCRIPTS) flow/common/platform.tcl))
 $(TILE_WINDOW)/edits_1.tcl $(TILE_WINDOW)/edits_2.tcl $(TILE_WINDOW)/edits_3.tcl &: $(TILE_BUILD)/stamps/6_4_plan.sha256
@@ -105,21 +105,31 @@ $(TILE_BUILD)/6_5_swap.odb: $(TILE_BUILD)/stamps/6_5_swap.sha256
 	$(call tile_backend_run,$(TILE_BUILD),6_5_swap,flow/rtr_tile/swap.tcl,SWAP_SOURCE=$(TILE_BUILD)/6_4_window.odb SWAP_TARGET=$@ SWAP_EDITS="$$(ls $(TILE_SWAP)/edits_*.tcl)")
 
 # Last hold misses on the swapped tile
-# A miss that no swap mends gets a hold buffer, and the layout is routed
-# again like the window ECO. A swap round on the rerouted layout follows.
-# With no edits planned the swapped layout stands, since a reroute alone
-# moves the window by a few ps.
+# Hold buffers that keep TILE_TRIM_FLOOR ps of hold at FF without their
+# delay are removed first, until the cell area is back at
+# TILE_TRIM_UTILIZATION: the repairs with two corners loaded leave many of
+# them, and the specification holds utilization to 52% within one point.
+# A miss then takes a swap tried on the timer, or else a hold buffer, and
+# the layout is routed again like the window ECO. Hold is planned to 3 ps,
+# since that reroute took 1 ps of hold from a local input on T16
+# (u_local_buffer g_slot[2].data[19], +0.9 ps planned, -0.07 ps routed),
+# which no swap could give back. A swap round on the rerouted layout
+# follows, with each swap tried on the timer. With no edits planned the swapped layout stands,
+# since a reroute alone moves the window by a few ps.
 TILE_HOLD := $(TILE_BUILD)/hold
+TILE_TRIM_UTILIZATION ?= 0.527
+TILE_TRIM_FLOOR ?= 5
 $(eval $(call tile_stamp,6_6_plan,$(TILE_BUILD)/6_5_swap.odb $(TILE_WINDOW_SCRIPTS) flow/common/platform.tcl))
-$(TILE_HOLD)/edits_1.tcl $(TILE_HOLD)/edits_2.tcl $(TILE_HOLD)/edits_3.tcl &: $(TILE_BUILD)/stamps/6_6_plan.sha256
+$(TILE_HOLD)/edits_0.tcl $(TILE_HOLD)/edits_1.tcl $(TILE_HOLD)/edits_2.tcl $(TILE_HOLD)/edits_3.tcl &: $(TILE_BUILD)/stamps/6_6_plan.sha256
 	@mkdir -p $(TILE_BUILD)/logs
-	WINDOW_MARGIN=1 THREADS=$(TILE_BACKEND_THREADS) flow/rtr_tile/window.sh $(TILE_BUILD)/6_5_swap.odb $(TILE_HOLD) > $(TILE_BUILD)/logs/6_6_plan.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/6_6_plan.log; exit 1; }
-	@grep "^window_plan: round\|^window: final" $(TILE_BUILD)/logs/6_6_plan.log
+	WINDOW_TRIM_UTILIZATION=$(TILE_TRIM_UTILIZATION) WINDOW_TRIM_FLOOR=$(TILE_TRIM_FLOOR) WINDOW_TRIALS=1 WINDOW_MARGIN=1 WINDOW_HOLD_MARGIN=3 \
+	  THREADS=$(TILE_BACKEND_THREADS) flow/rtr_tile/window.sh $(TILE_BUILD)/6_5_swap.odb $(TILE_HOLD) > $(TILE_BUILD)/logs/6_6_plan.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/6_6_plan.log; exit 1; }
+	@grep "^hold_trim:\|^window_plan: round\|^window: final" $(TILE_BUILD)/logs/6_6_plan.log
 
 TILE_HOLD_ENV = TILE_BUILD=$(TILE_BUILD) TILE_ECO_BUILD=$(TILE_BUILD) ECO_PARASITICS=$(TILE_HOLD) \
-  ECO_EDITS="$$(ls $(TILE_HOLD)/edits_*.tcl)" ECO_ROUNDS=0 ECO_SOURCE=$(TILE_BUILD)/6_5_swap.odb \
+  ECO_FIRST=$(TILE_HOLD)/edits_0.tcl ECO_EDITS="$(foreach round,1 2 3,$(TILE_HOLD)/edits_$(round).tcl)" ECO_ROUNDS=0 ECO_SOURCE=$(TILE_BUILD)/6_5_swap.odb \
   ECO_TARGET=$(TILE_BUILD)/6_6_hold.odb
-$(eval $(call tile_stamp,6_6_hold,$(foreach round,1 2 3,$(TILE_HOLD)/edits_$(round).tcl) $(TILE_BUILD)/6_5_swap.odb flow/rtr_tile/eco.tcl $(TILE_BACKEND_INPUTS)))
+$(eval $(call tile_stamp,6_6_hold,$(foreach round,0 1 2 3,$(TILE_HOLD)/edits_$(round).tcl) $(TILE_BUILD)/6_5_swap.odb flow/rtr_tile/eco.tcl $(TILE_BACKEND_INPUTS)))
 $(TILE_BUILD)/6_6_hold.odb: $(TILE_BUILD)/stamps/6_6_hold.sha256
 	@if grep -qvh '^\(#.*\)\?$$' $(TILE_HOLD)/edits_*.tcl; then \
 	  $(MAKE) --no-print-directory tile-hold-eco; \
@@ -151,7 +161,7 @@ TILE_SWAP_LAST := $(TILE_BUILD)/swap_last
 $(eval $(call tile_stamp,6_8_plan,$(TILE_BUILD)/6_7_swap.odb $(TILE_WINDOW_SCRIPTS) flow/common/platform.tcl))
 $(TILE_SWAP_LAST)/edits_1.tcl $(TILE_SWAP_LAST)/edits_2.tcl $(TILE_SWAP_LAST)/edits_3.tcl &: $(TILE_BUILD)/stamps/6_8_plan.sha256
 	@mkdir -p $(TILE_BUILD)/logs
-	WINDOW_SWAPS_ONLY=1 WINDOW_MARGIN=1 THREADS=$(TILE_BACKEND_THREADS) flow/rtr_tile/window.sh $(TILE_BUILD)/6_7_swap.odb $(TILE_SWAP_LAST) > $(TILE_BUILD)/logs/6_8_plan.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/6_8_plan.log; exit 1; }
+	WINDOW_SWAPS_ONLY=1 WINDOW_TRIALS=1 WINDOW_MARGIN=1 THREADS=$(TILE_BACKEND_THREADS) flow/rtr_tile/window.sh $(TILE_BUILD)/6_7_swap.odb $(TILE_SWAP_LAST) > $(TILE_BUILD)/logs/6_8_plan.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/6_8_plan.log; exit 1; }
 	@grep "^window_plan: round\|^window: final" $(TILE_BUILD)/logs/6_8_plan.log
 
 $(eval $(call tile_stamp,6_8_swap,$(foreach round,1 2 3,$(TILE_SWAP_LAST)/edits_$(round).tcl) $(TILE_BUILD)/6_7_swap.odb flow/rtr_tile/swap.tcl))

@@ -60,8 +60,21 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
 
-# Open the routing for incremental changes
+# Apply the edits that remove cells
+# Removing a buffer merges two routed nets, which the incremental router
+# cannot take once it is running (GRT-0703 on T17's hold buffer removals).
+# These edits go first, and destroy the merged nets' wires, so that the
+# router starts without them and routes them at the end like every other
+# net.
 remove_fillers
+if {[info exists ::env(ECO_FIRST)]} {
+  foreach edits $::env(ECO_FIRST) {
+    puts "eco: applying $edits before incremental routing"
+    source $edits
+  }
+}
+
+# Open the routing for incremental changes
 global_route -start_incremental
 
 # Apply the listed edits, then repair timing in rounds

@@ -31,10 +31,12 @@ BUFFER_FAST = 10.0
 BUFFER_SLOW = 34.0
 
 # The SLVT buffer gives less hold for much less setup (11 against 18 ps at a
-# light load), for an endpoint whose own setup cannot pay for the RVT one
+# light load), for an endpoint whose own setup cannot pay for the RVT one.
+# At a scan flop's data pin on T16 it took 12.8 ps of setup at SS and gave
+# 6.8 ps of hold at FF, timed in window.tcl's sessions.
 SHORT_BUFFER = "BUFx2_ASAP7_75t_SL"
-SHORT_BUFFER_FAST = 8.0
-SHORT_BUFFER_SLOW = 22.0
+SHORT_BUFFER_FAST = 6.0
+SHORT_BUFFER_SLOW = 15.0
 
 DONT_USE = ["*x1p*_ASAP7*", "*xp*_ASAP7*", "SDF*", "ICG*", "DFF*", "DHL*", "DLL*", "TIE*"]
 
@@ -65,6 +67,32 @@ def read_report(path):
     if set(worst) != {"max", "min"}:
         sys.exit(f"window_plan: FAIL {path} has no worst slacks")
     return pins, inputs, paths, worst
+
+
+def read_trials(path):
+    """Timer figures of each tried swap: endpoint and affected pins' slacks"""
+    trials = {}
+    with open(path) as report:
+        for line in report:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] != "trial" or len(fields) != 8:
+                sys.exit(f"window_plan: FAIL unparsed line in {path}: {line!r}")
+            figures = [float(value) if value != "INF" else 1e9 for value in fields[4:]]
+            trials.setdefault(fields[3], []).append((fields[1], fields[2], *figures))
+    return trials
+
+
+def merge_fast_trials(reports):
+    """Each tried swap's worst hold figures over the fast reports"""
+    merged = {}
+    for report in reports:
+        for endpoint, entries in report.items():
+            for inst, master, _, early, _, affected_early in entries:
+                key = (endpoint, inst, master)
+                old = merged.get(key, (1e9, 1e9, 0))
+                merged[key] = (min(old[0], early), min(old[1], affected_early), old[2] + 1)
+    # Keep only swaps tried in every fast report
+    return {key: value[:2] for key, value in merged.items() if value[2] == len(reports)}
 
 
 def flavour(master):
@@ -103,16 +131,56 @@ def swap_cells(cells, need, step, room, taken, swaps, margin, lost, share):
     return gained, lost
 
 
+def write_candidates(args, slow_paths, fast_paths, slow_pins):
+    """Swaps to try on the timer: faster cells on setup misses, slower cells,
+    an RVT capture flop and a faster capture clock driver on hold misses"""
+    lines = []
+    for endpoint, slack, cells in slow_paths:
+        if args.margin - slack > 0:
+            for inst, master, _, _, _ in cells:
+                found = swappable(master, FASTER)
+                if found:
+                    lines.append((inst, found[0], endpoint))
+    for endpoint, slack, cells in fast_paths:
+        if args.hold_margin - slack <= 0 or not cells:
+            continue
+        for inst, master, _, _, _ in cells:
+            found = swappable(master, SLOWER)
+            if found:
+                lines.append((inst, found[0], endpoint))
+        capture = endpoint.rsplit("/", 1)[0] if "/" in endpoint else None
+        if capture in slow_pins and slow_pins[capture][0] == FLOP[0]:
+            lines.append((capture, FLOP[1], endpoint))
+        if capture is not None:
+            lines.append(("clock", "-", endpoint))
+    with open(args.candidates, "w") as out:
+        for line in dict.fromkeys(lines):
+            out.write("\t".join(line) + "\n")
+    print(f"window_plan: {len(dict.fromkeys(lines))} swaps to try, written to {args.candidates}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--slow", required=True, help="report of the slow corner")
     parser.add_argument("--fast", required=True, action="append", help="report of the fast corner, one a mode")
     parser.add_argument("--round", type=int, required=True)
     parser.add_argument("--margin", type=float, default=3.0)
+    parser.add_argument("--hold-margin", type=float,
+                        help="hold to reach at FF and to keep there, the setup margin unless given")
     parser.add_argument("--swaps-only", action="store_true",
                         help="plan threshold swaps alone, which need no routing")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--candidates", help="write the swaps to try for each miss to this file and stop")
+    parser.add_argument("--trial-slow", help="timer figures of the tried swaps at the slow corner")
+    parser.add_argument("--trial-fast", action="append", default=[],
+                        help="timer figures of the tried swaps at the fast corner, one a mode")
+    parser.add_argument("--out")
     args = parser.parse_args()
+    if args.hold_margin is None:
+        args.hold_margin = args.margin
+    if not args.candidates and not args.out:
+        sys.exit("window_plan: FAIL give --out or --candidates")
+    if bool(args.trial_slow) != bool(args.trial_fast):
+        sys.exit("window_plan: FAIL give trials of both corners or of none")
 
     slow_pins, slow_inputs, slow_paths, slow_worst = read_report(args.slow)
     # Merge the fast corner's modes, keeping each cell's and endpoint's worst
@@ -132,6 +200,13 @@ def main():
     print(f"window_plan: round {args.round}, setup {slow_worst['max']:.1f} ps at SS, "
           f"hold {fast_worst['min']:.1f} ps at FF")
 
+    if args.candidates:
+        write_candidates(args, slow_paths, fast_paths, slow_pins)
+        return
+
+    slow_trials = read_trials(args.trial_slow) if args.trial_slow else {}
+    fast_trials = merge_fast_trials([read_trials(path) for path in args.trial_fast])
+
     swaps = {}
     # Slack that planned edits have already taken, per cell and corner
     taken_fast = {}
@@ -148,7 +223,25 @@ def main():
         need = args.margin - slack
         if need <= 0:
             continue
-        gained, lost = swap_cells(cells, need, FASTER, fast_room, taken_fast, swaps, args.margin, 0.0,
+        if slow_trials:
+            # Tried swaps, best setup first, each keeping hold at FF over the
+            # margin on every pin that it changes
+            # Their gains are added, which the next round measures again.
+            tried = sorted(slow_trials.get(endpoint, []), key=lambda entry: -entry[2])
+            reached = slack
+            for inst, master, late, _, _, _ in tried:
+                if reached >= args.margin:
+                    break
+                hold = fast_trials.get((endpoint, inst, master))
+                if inst in swaps or hold is None or late <= slack or hold[1] - taken_fast.get(inst, 0.0) < args.hold_margin:
+                    continue
+                swaps[inst] = master
+                taken_fast[inst] = taken_fast.get(inst, 0.0) + max(0.0, fast_room.get(inst, hold[1]) - hold[1])
+                reached += late - slack
+            if reached < args.margin:
+                unresolved.append(f"setup {endpoint} {slack:.1f} ps, {reached - slack:.1f} ps found by the tried swaps")
+            continue
+        gained, lost = swap_cells(cells, need, FASTER, fast_room, taken_fast, swaps, args.hold_margin, 0.0,
                                   FAST_SHARE)
         if gained < need:
             unresolved.append(f"setup {endpoint} {slack:.1f} ps, {gained:.1f} ps found")
@@ -158,7 +251,7 @@ def main():
     # an RVT capture flop, one buffer, an RVT launch flop, then slower cells on
     # the path.
     for endpoint, slack, cells in fast_paths:
-        need = args.margin - slack
+        need = args.hold_margin - slack
         if need <= 0:
             continue
         if not cells:
@@ -168,6 +261,23 @@ def main():
         late = slow_pins.get(driver, (None, -1e9, 0))[1] - taken_slow.get(driver, 0.0)
         gained = 0.0
         lost = 0.0
+
+        # Tried swaps first, the one that leaves the most hold, each keeping
+        # setup at SS over the margin on every pin that it changes
+        if slow_trials:
+            options = []
+            for inst, master, _, _, affected_late, _ in slow_trials.get(endpoint, []):
+                hold = fast_trials.get((endpoint, inst, master))
+                if (inst in swaps or hold is None or hold[0] <= slack
+                        or affected_late - taken_slow.get(inst, 0.0) < args.margin):
+                    continue
+                options.append((hold[0], inst, master, affected_late))
+            for early, inst, master, affected_late in sorted(options, reverse=True)[:1]:
+                swaps[inst] = master
+                taken_slow[inst] = taken_slow.get(inst, 0.0) + max(0.0, slow_room.get(inst, affected_late) - affected_late)
+                gained = early - slack
+            if gained >= need:
+                continue
 
         # Swap the capture flop where its data and its output have room
         # The RVT flop's shorter hold time serves the data pin without a new

@@ -76,13 +76,62 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
 
-# Repair slew, then hold
-# The resizer's setup moves crash on this database read from disk (SIGSEGV
-# in addDirtyNet under swapMaster, F14t), so setup is left to the cluster
-# input plan after this stage, where the top's tightest setup lies. The hold
-# margin covers the second routing below, which routes every signal net again
-# from the same placement.
+# Open incremental global routing before any repair
+# On a routed database repair_timing sets the parasitics source to detailed
+# routing, and its setup repair then registers the global router's callbacks
+# without building the router. The first threshold swap then marked its nets
+# dirty in an empty net map (SIGSEGV in GlobalRouter::addDirtyNet under
+# dbInst::swapMaster, F14t, and again on F15's routed database). Starting the
+# incremental routing here builds the router first.
+global_route -start_incremental
+
+# Repair slew
 repair_design -slew_margin 15
+
+# Estimate the changed nets on incremental global routes
+# repair_timing picks this source only while every net has wires, which a
+# buffer from the slew repair ends, so it is set here for both repairs. Every
+# net that a repair leaves alone keeps its extracted parasitics, the clock
+# too.
+est::set_parasitics_src detailed_routing
+
+# Hold the cluster inputs for the setup repair
+# The cluster input plan after this stage trades their setup at SS against
+# their hold at FF, so their cells are left to it.
+set held {}
+set seen {}
+set front {}
+foreach port [get_ports {cluster*_rx_valid cluster*_rx_vn cluster*_rx_data[*] cluster*_rx_side[*] cluster*_tx_credit}] {
+  lappend front [[$block findBTerm [get_full_name $port]] getNet]
+}
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      if {[[$inst getMaster] isSequential]} continue
+      lappend held [sta::find_instance [$inst getName]]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+      }
+    }
+  }
+  set front $next
+}
+puts "eco: [llength $held] cells held on the cluster inputs"
+
+# Repair setup, then hold
+# The 15 ps setup margin covers the second routing below, which took 6.6 ps
+# from the root's merge gate enables and 12.3 ps from the result skid's gate
+# enable on F15. The setup repair only sizes and swaps cells: buffering needs
+# global routes of the unchanged nets, which this database lacks (RSZ-0074),
+# and removing a buffer merges two nets, which the incremental router cannot
+# do here (GRT-0703). The hold margin covers the second routing too.
+set_dont_touch $held
+repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+unset_dont_touch $held
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 puts "eco: after the repairs"
 report_worst_slack -max
@@ -116,17 +165,21 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
+# Close the incremental routing
+global_route -end_incremental
+
 # Remove every wire and route again
-# Incremental global routing stops on this database (GRT-0703), so the top
-# is routed again from its placement with the route stage's settings, as the
-# trim stage does. The hold buffers come in whole steps of about 11 ps at FF
-# and 19 ps at SS, so a port short by a little more than one step gets two;
-# the cluster input plan and the trim stage after this one take out those
-# that its single-corner reports show to be spare (F10, with this stage last:
-# 28 west cluster inputs 3.6 ps short of setup at SS with 15 to 21 ps of
-# hold at FF). The clock nets are routed again too, from global routes of
-# a placement that differs only by the repairs; the final stage's summary
-# gives the clock's arrivals to compare with those above.
+# The guides stored with this database miss some pins (EST-0026 on ten nets
+# when they are read back), so the top is routed again from its placement
+# with the route stage's settings, as the trim stage does. The hold buffers
+# come in whole steps of about 11 ps at FF and 19 ps at SS, so a port short
+# by a little more than one step gets two; the cluster input plan and the
+# trim stage after this one take out those that its single-corner reports
+# show to be spare (F10, with this stage last: 28 west cluster inputs 3.6 ps
+# short of setup at SS with 15 to 21 ps of hold at FF). The clock nets are
+# routed again too, from global routes of a placement that differs only by
+# the repairs; the final stage's summary gives the clock's arrivals to
+# compare with those above.
 source flow/common/routing.tcl
 set cleared [remove_signal_wires]
 puts "eco: removed the wires of $cleared nets"

@@ -39,18 +39,18 @@ rtr_tile,bench_cycles,1634
 rtr_tile,bench_port_flits_per_cycle,1
 rtr_tile,bench_virus_from_ns,168.266
 rtr_tile,bench_virus_to_ns,1167.87
-rtr_tile,cell_area_um2,4548.35
+rtr_tile,cell_area_um2,4536.32
 rtr_tile,core_area_um2,8624.14
 rtr_tile,die_area_um2,9038.21
 rtr_tile,excepted_endpoints,0
 rtr_tile,exceptions,2
-rtr_tile,hold_slack_ns,-0.000176
+rtr_tile,hold_slack_ns,0.000919
 rtr_tile,period_ns,0.833
-rtr_tile,power_mw,19.9811
-rtr_tile,setup_slack_ns,0.000846
+rtr_tile,power_mw,19.8603
+rtr_tile,setup_slack_ns,0.0012
 rtr_tile,synth_cells,24869
 rtr_tile,timed_endpoints,31452
-rtr_tile,wire_length_um,225202
+rtr_tile,wire_length_um,225054
 rtr_tile_eco,bench_cycles,1634
 rtr_tile_eco,bench_port_flits_per_cycle,1
 rtr_tile_eco,bench_virus_from_ns,179.578

@@ -232,6 +232,106 @@ and +11.4 ps as routed) and added 496 cells, after which the flow read
 hold buffers out and swapped 13 to SLVT, for about +18.4 ps of setup on
 the cluster inputs at SS, up from +6.3 ps.
 
+F16's sign-off run (``signoff run signoff/rtr_fabric.toml -j 6``, into its
+own folder, without ``--record``) passed 29 checks and failed two: ``levels``,
+because T16's run says FAIL, and ``record``, whose figures are still release
+1.4's at 889 ps (period, power, bench times, timed end points). Its own
+timing passed at 833 ps: setup +4.5 ps and hold +5.9 ps, with power
+167.62 mW at the virus.
+
+T17: spare hold buffers out, swaps tried on the timer
+------------------------------------------------------
+
+T16 left two misses that the window plans' estimates could not mend. The
+hold stage and the last swap round were changed (``9d17aba``), and T17 is
+T16's swapped layout (``6_5_swap.odb``) taken through the changed stages to
+the final layout and views, with the commands of ``flow/backend.mk``.
+
+- **Area.** The two-corner hold repairs had left 1,971 hold buffers
+  (143.7 um\ :sup:`2`) in T16, and by its last reports 780 of them sat on
+  paths with over 15 ps of hold at FF. ``flow/rtr_tile/hold_trim.tcl``
+  removes, on the timer at FF in ``func_1g2``, those that keep 5 ps of hold
+  without their delay, also by ``shift``'s FF report and ``func_1g2``'s SS
+  and TT reports (the FF delay taken 2.4 and 1.7 times there), most spare
+  first, with each removal charged to the hold buffers chained to it, until
+  the cell area is at 52.7%. On T16 it found 265 and removed 176
+  (12.83 um\ :sup:`2`). A first version judged FF alone; it removed 209 and
+  left an input buffer (``input3543``) at -0.13 ps of hold at SS, so the
+  other corners are part of the rule.
+- **Hold on local_rx_valid.** The plan took a threshold swap's cost at SS
+  to be its FF delay, about twice the timer's figure on this path, and so
+  found no swap for 0.18 ps. ``flow/rtr_tile/trial.tcl`` times each
+  candidate swap, with the routed parasitics in sessions of one corner
+  (setup at SS, hold at FF in ``func_1g2`` and ``shift``), and the plan
+  takes those figures. On T16, ``_29827_`` to RVT gave that end point
+  +1.3 ps of hold at FF and left 1.1 ps of setup on every pin that it
+  changes, and ``_29816_`` to RVT was the swap kept after the rounds. A
+  hold miss may also take a faster driver of its capture clock. For three
+  slot registers the faster gate gave about 4 ps of hold but left other
+  registers of the gate 2.4 to 3.2 ps short of setup, so the plan passed
+  it over; one gate, ``g_slot[0]``'s clone 3, passed and was taken.
+- **The reroute's hold.** The hold stage routes every signal net again, and
+  on T16 that took 1 ps of hold from ``g_slot[2].data[19]`` (+0.9 ps
+  planned, -0.07 ps routed), a path of RVT buffers that no swap can slow.
+  The stage now plans hold to 3 ps, and the SLVT hold buffer takes the
+  figures measured on T16 (12.8 ps of setup at SS, 6.8 ps of hold at FF,
+  against 22 and 8 ps estimated).
+- The incremental router stops on the net that a removed buffer merges
+  (GRT-0703, on T17's first ECO run), so the ECO applies the removals
+  before it starts the router and destroys those nets' wires; the stage
+  routes every net again in any case.
+
+=================== ============================================================
+stage of T17        result
+=================== ============================================================
+hold plan (6_6)     176 hold buffers removed; 12 swaps and 12 SLVT hold
+                    buffers in three rounds; its reports: setup +0.03 ps at
+                    SS, hold +0.71 ps at FF (15 end points left under 3 ps
+                    with under 16 ps of setup to pay for a buffer)
+hold ECO            210 cells changed, all 29,436 signal nets routed again,
+                    0 DRC markers, 1,310 s
+slew swaps (6_7)    3 drivers swapped faster, as on T16
+last swaps (6_8)    11 swaps, all tried on the timer; its reports: setup
+                    +1.20 ps (``func_1g2``) and +1.52 ps (``func``) at SS,
+                    hold +0.92 ps at FF and +0.48 ps in ``shift``
+final               29,753 cells, 52.98% utilization, 10.87% SLVT
+=================== ============================================================
+
+T17's sign-off run (``make signoff-tile``, with ``signoff/pending`` empty):
+
+============================ ==================== ==================== ==================
+figure                       func_1g2             func                 release 1.4 (T14)
+============================ ==================== ==================== ==================
+setup at SS                  +1.2 ps              +1.5 ps              +1.6 ps (func)
+hold at FF                   +0.9 ps              +0.9 ps              +1.4 ps (func)
+hold at SS and TT            +7.6 and +7.7 ps     +7.6 and +7.7 ps
+power at the virus, TT       19.86 mW                                  18.62 mW
+static drop in the tile      0.39%                                     0.33% (VSS)
+clock skew                   37.2 ps
+============================ ==================== ==================== ==================
+
+It ended ``SIGNOFF PASS rtr_tile: 27 passed``, with ``func_1g2``, ``func``
+and ``shift`` in the same run; its DRC took 1,119 s on 36 of the die's 96
+windows. The mutant draw leaves tile mutants 15, 100 and 107 (96.7% of all
+and 90% of control mutants), as on T16. ``shift`` holds +4.79 ns of setup
+at SS and the same hold as the functional modes.
+
+``func`` at 889 ps gains nothing over release 1.4: the binding end points
+are the port windows, whose budgets are shares of the period, so they tighten
+with it, and the flow closes ``func_1g2``'s windows to the same 1 ps margin.
+
+T17's own checks: scan shift through its 4 chains and the four-state reset
+pass (``make gatecheck-tile``); the layout figures pass (52.98%
+utilization, 10.87% SLVT, pins on their edges); ``make drop-in-tile``
+passes (1,117 pins and the outline of release 1.4); the spare and decap
+reports were written. The views do not depend on the grade: written from
+the func SDC under the 1g2 grade (``set ::rtr_grade 1g2`` ahead of its
+text, ``build/view_grade``), T17's three timing views differ from the
+hand-off views in 2, 2 and 1 figures, by at most 1.0 fs at SS, 0.06 fs at TT
+and 0.05 fs at FF. ``make mutant-proofs`` and ``make equiv-release-1-4``
+read only the sources, which have not changed since ``d37637c``, where both
+passed; they were not run again on T17.
+
 Open, and what was not checked
 ------------------------------
 

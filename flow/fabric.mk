@@ -122,7 +122,32 @@ $(FABRIC_BUILD)/6_4_trim.odb: $(FABRIC_BUILD)/stamps/6_4_trim.sha256
 	  $(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/6_4_trim.log flow/rtr_fabric/trim.tcl > /dev/null
 	@cat $(FABRIC_BUILD)/reports/6_4_trim_summary.txt
 
-$(eval $(call fabric_stamp,6_final,$(FABRIC_BUILD)/6_4_trim.odb flow/rtr_fabric/finish.tcl flow/rtr_fabric/clock_arrivals.tcl $(TILE_INSERTION) flow/common/stream.tcl $(TILE_FINAL_GDS) $(FABRIC_SETUP)))
+# Flat hold plan and its swaps
+# The top's own flow times it against the tile's views, and flat timing of
+# F17 missed hold at FF by up to 1.7 ps on cluster and root inputs. The plan
+# times the trimmed top flat with each tile copy's netlist and parasitics
+# and slows the top's own cells on those paths by a threshold where setup
+# at SS keeps the margin, in two rounds (flow/rtr_fabric/flat_hold.sh).
+# Swaps keep every wire.
+FABRIC_FLAT := $(FABRIC_BUILD)/flat_hold
+$(eval $(call fabric_stamp,6_5_plan,$(FABRIC_BUILD)/6_4_trim.odb flow/rtr_fabric/flat_hold.sh flow/rtr_fabric/flat_hold.py \
+  flow/rtr_fabric/flat_trial.tcl flow/rtr_fabric/flat_extract.tcl flow/rtr_tile/swap.tcl scripts/flat_load.tcl $(FABRIC_TILE_VIEWS) \
+  $(TILE_ABSTRACT)/rtr_tile.v $(foreach corner,SS FF,$(TILE_ABSTRACT)/rtr_tile_$(corner).spef) \
+  constraints/rtr_fabric_func_1g2.sdc constraints/rtr_fabric_func.sdc constraints/rtr_fabric_shift.sdc $(FABRIC_SETUP)))
+$(FABRIC_FLAT)/edits.tcl: $(FABRIC_BUILD)/stamps/6_5_plan.sha256
+	mkdir -p $(FABRIC_BUILD)/logs
+	THREADS=$(FABRIC_THREADS) flow/rtr_fabric/flat_hold.sh $(FABRIC_BUILD)/6_4_trim.odb $(FABRIC_FLAT) $(TILE_ABSTRACT) \
+	  > $(FABRIC_BUILD)/logs/6_5_plan.log 2>&1 || { tail -20 $(FABRIC_BUILD)/logs/6_5_plan.log; exit 1; }
+	@grep "^flat_hold:" $(FABRIC_BUILD)/logs/6_5_plan.log | grep -v unresolved
+
+$(eval $(call fabric_stamp,6_5_flat,$(FABRIC_FLAT)/edits.tcl $(FABRIC_BUILD)/6_4_trim.odb flow/rtr_tile/swap.tcl))
+$(FABRIC_BUILD)/6_5_flat.odb: $(FABRIC_BUILD)/stamps/6_5_flat.sha256
+	THREADS=$(FABRIC_THREADS) SWAP_SOURCE=$(FABRIC_BUILD)/6_4_trim.odb SWAP_TARGET=$@ SWAP_EDITS=$(FABRIC_FLAT)/edits.tcl \
+	  openroad -no_init -no_splash -exit flow/rtr_tile/swap.tcl > $(FABRIC_BUILD)/logs/6_5_flat.log 2>&1 \
+	  || { tail -20 $(FABRIC_BUILD)/logs/6_5_flat.log; exit 1; }
+	@grep "^swap:" $(FABRIC_BUILD)/logs/6_5_flat.log
+
+$(eval $(call fabric_stamp,6_final,$(FABRIC_BUILD)/6_5_flat.odb flow/rtr_fabric/finish.tcl flow/rtr_fabric/clock_arrivals.tcl $(TILE_INSERTION) flow/common/stream.tcl $(TILE_FINAL_GDS) $(FABRIC_SETUP)))
 $(FABRIC_BUILD)/6_final.gds: $(FABRIC_BUILD)/stamps/6_final.sha256
 	TILE_GDS=$(TILE_FINAL_GDS) $(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/6_final.log flow/rtr_fabric/finish.tcl > /dev/null
 	@cat $(FABRIC_BUILD)/reports/6_final_summary.txt

@@ -3,7 +3,7 @@
 source flow/rtr_fabric/load.tcl
 source flow/common/stream.tcl
 source flow/rtr_fabric/clock_arrivals.tcl
-read_db $build/6_4_trim.odb
+read_db $build/6_5_flat.odb
 set started [clock seconds]
 set reports $build/reports
 set block [ord::get_db_block]

@@ -42,6 +42,7 @@ TILE_WIRES = [
     (r"(east|west|vert|local)_tx_\w+?", "u_crossbar"),
     (r"register_(valid|head|tag|op|addr|wdata)", "u_crossbar"),
     (r"answer_(valid|tag|data)", "u_register_node"),
+    (r"local_fence", "u_register_node"),
     (r"link_source", "u_switch_allocator"),
     (r"east_rx_credit", "u_east_buffer"),
     (r"west_rx_credit", "u_west_buffer"),

@@ -425,9 +425,14 @@ holds the grade's runs.
        (sender 182 ps, link 88 ps, receiver 270 ps in); ABC's delay target
        536 ps.
      - Flat timing and skew in ``func_1g2``.
-     - Open. On F15 (T14's 889 ps budgets) the links read +82.2 ps at SS
-       and +44.2 ps hold at FF. T16 meets its mesh ports in sign-off at
-       833 ps; F16 is not yet timed flat.
+     - Pass at F18. On F15 (T14's 889 ps budgets) the links read
+       +82.2 ps at SS and +44.2 ps hold at FF. Flat on F17 (T17's views)
+       the links read +102.2 ps of setup at SS in ``func_1g2`` and
+       +45.5 ps of hold at FF, and skew is 45.7 ps at SS and 41.5 ps at
+       FF, but the cluster and root inputs missed hold at FF by up to 1.0
+       and 0.4 ps. F18's flat hold stage mends them, and flat timing
+       passes in every mode and corner (``runs/speed_grade.rst``, section
+       F18).
    * - G5
      - The local inputs lose 19.5 ps on cones whose windows are 2 to 4 ps
        (``local_rx_valid`` to ``local_vn0_drop``, the OR3 into a sum slot's
@@ -435,10 +440,12 @@ holds the grade's runs.
      - Close the cone at 833 ps, and rewrite it so that the pins select at
        the last gate if the layout cannot.
      - ``func_1g2`` timing at SS and FF on those registers.
-     - Open. T14 misses by up to 13.3 ps on 274 end points. T16 meets
-       setup on them at 833 ps and misses hold at FF by 0.18 ps on
-       ``local_rx_valid`` to ``credits_owed[0]`` (``signoff/pending``); the
-       cone was not rewritten.
+     - Pass at T17. T14 misses by up to 13.3 ps on 274 end points. T16
+       met setup on them at 833 ps and missed hold at FF by 0.18 ps on
+       ``local_rx_valid`` to ``credits_owed[0]``; T17's hold stage, with
+       each threshold swap tried on the timer, closes it, and T17 signs off
+       with setup +1.2 ps and hold +0.9 ps at FF. The cone was not
+       rewritten.
    * - G6
      - Restructuring allowed by cycle bounds alone would break the statement
        of work and the bench (a merge add in its own stage leaves a

@@ -28,6 +28,7 @@ T14a  tile    4         final   -1.1     -0.002    +1.6      0        0     4,48
 T14   tile    4         final   +1.6     0         +1.4      0        0     4,487.2      Metal-only change of release 1.4
 T15   tile    4         swap    -16.6    n/a       +0.1      0        0     4,590.8      Speed grade at 1.2 GHz
 T16   tile    4         final   +0.8     0         -0.2      0        0     4,548.3      Speed grade at 1.2 GHz
+T17   tile    4         final   +1.2     0         +0.9      0        0     4,536.3      Speed grade at 1.2 GHz
 F1    fabric  6         place   -606     n/a       n/a       n/a      n/a   n/a          First synthesis of the fabric top
 F2    fabric  4         place   +43.8    0         +0.1      n/a      n/a   2,204        First synthesis of the fabric top
 F3    fabric  4         final   -34.8    n/a       +2.6      0        0     2,454.8      Clock tree and routing of the fabric
@@ -46,6 +47,10 @@ F14a  fabric  4         eco     -46.0    n/a       -43.8     0        0     n/a 
 F14   fabric  4         final   +21.2    0         +5.2      0        0     2,505.6      Spare cells, edge straps and decap
 F15a  fabric  4         final   +20.5    0         +5.0      0        0     2,505.6      Metal-only change of release 1.4
 F15   fabric  4         final   +20.5    0         +5.0      0        0     2,505.6      Metal-only change of release 1.4
+F16   fabric  4         final   +4.5     0         +5.9      0        0     2,538.1      Speed grade at 1.2 GHz
+F16p  fabric  4         final   +16.9    0         +6.6      0        0     n/a          Speed grade at 1.2 GHz
+F17   fabric  4         final   +10.1    0         +5.5      0        0     2,560.4      Speed grade at 1.2 GHz
+F18   fabric  4         final   +10.1    0         +8.0      0        0     2,560.4        Speed grade at 1.2 GHz
 ===== ======= ========= ======= ======== ========= ========= ======== ===== ============ ===========================
 
 T1 and F1 ran on RTL that has since changed and can't be rebuilt from this
@@ -135,4 +140,16 @@ T15 and T16 are release 2.0's tiles, timed in ``func_1g2`` at 833 ps
 stopped after its swap stage over the area limit; its slacks are the swap
 plan's single-corner reports. T16 adds the Sklansky lane adder and plans its
 windows at 833 ps; its slacks are sign-off's, and its sign-off run failed
-only ``slack``, on two hold end points at FF.
+only ``slack``, on two hold end points at FF. T17 is T16's swapped layout
+through the changed hold stage and last swap round, signed off
+(``SIGNOFF PASS``, 27 passed). F16 is the top on T16; its sign-off run
+passed its own timing and failed ``levels`` (T16) and ``record``. F16p is
+F16's routed top through the repair stage with its setup repair, the
+cluster input plan and the trim stage, with 4 threads; its slacks are the
+flow's final two-corner summary, and it was not signed off. F17 is the top
+on T17, built with that repair stage; its slacks are sign-off's, and its
+sign-off run passed (``SIGNOFF PASS``, 30 passed), while its flat timing
+misses hold at FF by up to 1.0 ps (1.7 ps in ``shift``). F18 is F17's
+trimmed top through the flat hold stage (152 threshold swaps of the top's
+own cells) and the final stage; its flat timing passes, and its slacks are
+sign-off's.

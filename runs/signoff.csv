@@ -1,22 +1,22 @@
 name,figure,value
 rtr_fabric,bench_axis_beats_per_cycle,1
 rtr_fabric,bench_cycles,3443
-rtr_fabric,bench_steady_end_ns,1528.2
-rtr_fabric,bench_steady_start_ns,63.1
-rtr_fabric,bench_virus_from_ns,1661.99
-rtr_fabric,bench_virus_to_ns,2590.99
-rtr_fabric,cell_area_um2,2505.57
+rtr_fabric,bench_steady_end_ns,1431.9
+rtr_fabric,bench_steady_start_ns,59.1
+rtr_fabric,bench_virus_from_ns,1557.29
+rtr_fabric,bench_virus_to_ns,2427.78
+rtr_fabric,cell_area_um2,2560.36
 rtr_fabric,core_area_um2,90664.4
 rtr_fabric,die_area_um2,90946.9
 rtr_fabric,excepted_endpoints,0
 rtr_fabric,exceptions,2
-rtr_fabric,hold_slack_ns,0.005162
-rtr_fabric,period_ns,0.889
-rtr_fabric,power_mw,156.075
-rtr_fabric,setup_slack_ns,0.02118
-rtr_fabric,synth_cells,12182
-rtr_fabric,timed_endpoints,21168
-rtr_fabric,wire_length_um,133628
+rtr_fabric,hold_slack_ns,0.00797
+rtr_fabric,period_ns,0.833
+rtr_fabric,power_mw,166.73
+rtr_fabric,setup_slack_ns,0.010117
+rtr_fabric,synth_cells,12227
+rtr_fabric,timed_endpoints,31752
+rtr_fabric,wire_length_um,133865
 rtr_fabric_eco,bench_axis_beats_per_cycle,1
 rtr_fabric_eco,bench_cycles,3443
 rtr_fabric_eco,bench_steady_end_ns,1528.2

@@ -332,58 +332,166 @@ and 0.05 fs at FF. ``make mutant-proofs`` and ``make equiv-release-1-4``
 read only the sources, which have not changed since ``d37637c``, where both
 passed; they were not run again on T17.
 
+F17: the top at 833 ps on T17
+-----------------------------
+
+F17 is the top built by ``make fabric-final`` on T17's views
+(``TILE_ABSTRACT``, ``TILE_FINAL_GDS`` and ``TILE_REPORTS`` pointing at a
+copy of them), with the repair stage of ``69f1031``. Before that stage the
+extracted top read -23.6 ps of setup and -0.4 ps of hold in the flow's
+two-corner estimate, with the root 42.5 ps later than the tiles at SS. The
+clock balance swapped ten trunk and column buffers to RVT (tiles at
+459.8 ps, root -0.6 ps from them at SS), after which the setup repair, now
+running on the routed database, found no end point under its 15 ps margin
+and changed nothing; the hold repair added 590 buffers, and the stage left
++8.9 ps of setup and +8.5 ps of hold, with 0 DRC markers after the reroute.
+On F16p the same stage repaired one end point. The cluster input plan then
+found the cluster inputs at +22.3 ps at SS and planned no edit, so the trim
+stage kept the routing. The final summary reads setup +3.3 ps at SS and
+hold +9.2 ps at FF (F16: +4.5 and +6.9 ps; F16p: +16.9 and +6.6 ps).
+
+F17's sign-off run (``make signoff-fabric``, on T17's passing run) ended
+``SIGNOFF PASS rtr_fabric: 30 passed``, with the three modes in one run:
+
+============================ ==================== ==================== ==================
+figure                       func_1g2             func                 release 1.4 (F15)
+============================ ==================== ==================== ==================
+setup at SS                  +10.1 ps             +41.8 ps             +20.5 ps (func)
+hold at FF                   +5.5 ps              +5.5 ps              +5.0 ps (func)
+hold at SS and TT            +10.5 and +8.9 ps    +10.5 and +8.9 ps
+power at the virus, TT       166.73 mW                                 156.14 mW
+static drop                  1.23%                                     1.15% (VSS)
+clock skew, own registers    32.2 ps
+============================ ==================== ==================== ==================
+
+The fabric's mutant draw leaves survivor 35 alone (96.7% of all and 100%
+of control mutants), ``hit[6]`` of the root's match held at 0: that is
+entry 3 on row 0, fabric mutant 31's change, drawn under a new number.
+
+F17's own checks (``build/`` holding T17 and F17; the make calls name the
+copies of T17's views, and ``-o`` keeps make from rebuilding either level):
+
+- Pass: scan shift through all 34 chains (1,206 to 1,290 flops) and the
+  four-state reset (``make gatecheck-fabric``); the layout figures (SLVT
+  10.17%, channels 9.72 um); ``make drop-in-fabric`` (the die and 2,527
+  pins of release 1.4); clock skew across the hierarchy in every session;
+  the spare and decap reports were written.
+- **Fail: flat timing, hold at FF.** Setup passes in every group and mode
+  (``func_1g2`` at SS: clusters +16.4 ps, root +21.9 ps, tile copies
+  +4.6 ps, links +102.2 ps, ports +177.7 ps), and so does hold at SS, but
+  at FF the cluster group misses by 1.0 ps on 8 end points and the root by
+  0.4 ps on 3 in ``func`` and ``func_1g2``, and by 1.7 ps on 26 and 1.0 ps
+  on 8 in ``shift``. The cluster misses are the tiles' local inputs
+  (``cluster1_rx_data[107]`` into ``u_tile_r0c1``'s sum slot 0, through the
+  top's input buffer and the tile's hold buffers); the root misses are
+  ``s_axis_tdata`` into the descriptor skid. The input delays count from a
+  reference register's clock pin, which flat is a tile's register: its
+  early clock and the capture register's late clock share the trunk to the
+  column buffer, about 25 ps at FF of on-chip variation with no
+  reconvergence credit in the report, and T17's local inputs keep only 1 to
+  3 ps of hold of their own. The tile alone and the top on the tile's views
+  both pass.
+- ``make view-difference`` on F17: at the cluster ports the views read
+  setup at SS up to 7.4 ps above flat (flat worst +35.9 ps, views +41.4 ps)
+  and hold at FF up to 6.4 ps above flat (flat -1.0 ps, views +5.1 ps),
+  which is why the top's own sign-off passed hold where flat timing did
+  not. ``make virus-activity-fabric`` and ``make ir-budget`` passed
+  (1.25 times the power: tile 24.83 mW, top 208.42 mW, 8 drops within
+  their limits). ``make virus-activity-tile`` failed at first on a register
+  that its unit table did not name, ``local_fence_reg`` (release 1.4's
+  ``TILE_CTRL.LOCAL_FENCE``, folded in at 2.0); with the table naming it
+  (``5723784``) it passes (registers 25.6%, data 28.2% of a cycle).
+
+F18: flat hold mended at the top
+--------------------------------
+
+F18 is F17's trimmed top through a new stage, 6_5, and the final stage
+(``5723784``). The stage times the trimmed top flat, loaded as the flat
+timing check loads it, lists every hold end point under 3 ps at FF in
+``func_1g2`` and ``shift``, and tries each of the top's own cells on those
+paths one threshold slower, at FF in both modes and at SS for setup on
+every pin that the swap changes (``flow/rtr_fabric/flat_trial.tcl``). It
+keeps, for each end point, the swap that leaves the most hold with 3 ps of
+setup left, and runs twice, so that a cell can take two steps
+(``flow/rtr_fabric/flat_hold.sh``). Registers and clock gates keep their
+flavour, and a tile's cells are inside its hardened copy. Swaps keep every
+wire.
+
+On F17 the first round found 200 end points under 3 ps and made 107
+swaps, the second found 113 and made 45. The final summary reads setup
++3.3 ps at SS and hold +10.2 ps at FF in the flow's two-corner estimate.
+Flat timing (``make flat-timing`` on F18's final database and SPEF, in a
+folder of its own) passed in every mode and corner:
+
+========== ================== ================== ================== ==================
+mode       clusters           root               tile copies        links
+========== ================== ================== ================== ==================
+func_1g2   +10.3 / +1.4 ps    +21.9 / +1.5 ps    +4.6 / +3.1 ps     +102.2 / +45.5 ps
+func       +29.7 / +1.4 ps    +57.1 / +1.5 ps    +60.6 / +3.1 ps    +158.2 / +45.5 ps
+shift      pass / +0.8 ps     pass / +0.9 ps     pass               pass
+========== ================== ================== ================== ==================
+
+Each cell gives setup at SS / hold at FF. One round alone (107 swaps) left
+the clusters at -0.2 ps in ``func`` and -0.9 ps in ``shift`` at FF.
+
+F18's sign-off run (``make signoff-fabric``) ended ``SIGNOFF PASS
+rtr_fabric: 30 passed``, with the three modes in one run; its DRC took
+1,880 s on 191 of the die's 954 windows:
+
+============================ ==================== ==================== ==================
+figure                       func_1g2             func                 release 1.4 (F15)
+============================ ==================== ==================== ==================
+setup at SS                  +10.1 ps             +35.9 ps             +20.5 ps (func)
+hold at FF                   +8.0 ps              +8.0 ps              +5.0 ps (func)
+hold at SS and TT            +16.2 and +11.3 ps   +16.2 and +11.3 ps
+power at the virus, TT       166.73 mW                                 156.14 mW
+static drop                  1.23%                                     1.15% (VSS)
+clock skew, own registers    32.2 ps
+============================ ==================== ==================== ==================
+
+The mutant draw leaves survivor 35 alone, as on F17. F18's own checks all
+pass: scan shift through all 34 chains and the four-state reset, the layout
+figures (SLVT 10.17%, channels 9.72 um), ``make drop-in-fabric``, clock skew
+(45.7 ps at SS and 41.5 ps at FF across the hierarchy, neighbours within
+2.7 ps), flat timing as above, the IR budget (1.25 times the power: tile
+24.83 mW, top 208.41 mW, 8 drops within their limits), the virus rates
+(tile: 25.6% of registers and 28.2% of data registers a cycle; root: 15.7%
+and 17.6%), the spare and decap reports, and the hand-off (``make handoff``:
+21 files written and read back). ``make view-difference`` on F18 had not
+finished when this record was written.
+
 Open, and what was not checked
 ------------------------------
 
-- T16 misses hold at FF by 0.18 ps on ``local_rx_valid`` to
-  ``u_local_buffer.credits_owed[0]`` (``signoff/pending``). A delay cell on
-  that input, placed by a scripted ECO on the routed tile as the flow's hold
-  stage does, is the next step; the local inputs' cone was not rewritten.
-- T16's utilization is 53.12%, 10.4 um\ :sup:`2` over the limit. The
-  repair at 833 ps adds buffers and upsizes cells where T13 met 889 ps;
-  the place stage's buffers alone grew by 3.6 um\ :sup:`2` and the hold
-  buffers by about the rest. Area recovery on the non-critical paths was
-  measured at placement (``repair_timing -recover_power``) and gave back
-  only 14.8 um\ :sup:`2`, mostly by threshold swaps, so it was not added.
-- F16 was not signed off: its layout was still in the flow's trim stage
-  when this record was written. Flat timing and skew in both functional
-  modes, the views against flat timing, the IR budget at 1.25 times the
-  virus power at 833 ps, the virus toggle rates, scan shift through all 34
-  chains, the four-state reset at the top and the hand-off views follow
-  from it and were not run. T16's own checks were run: scan shift and the
-  four-state reset pass, the drop-in check passes, the spare and decap
-  reports were written, and the layout figures miss utilization alone.
-- The top's setup repair on its routed database is still off in the flow,
-  but its crash is explained. On F15's routed database read from disk,
-  ``repair_timing -setup`` stopped in ``grt::GlobalRouter::addDirtyNet``
-  under ``dbInst::swapMaster`` on its first threshold swap: with every net
-  wired, ``repair_timing`` takes its parasitics from detailed routing and
-  hooks the global router's callbacks onto the design without building the
-  router, whose net map is then empty. ``global_route -start_incremental``
-  ahead of the repair builds it, and the repair then runs. In a scratch copy
-  of the repair stage on F15 (incremental routing started, parasitics from
-  detailed routing, the cluster input cells held with ``set_dont_touch``,
-  ``repair_timing -setup -setup_margin 15 -skip_buffering
-  -skip_buffer_removal -skip_gate_cloning``, then the hold repair and the
-  full reroute as now), 9 cells changed and, timed at 833 ps after the
-  reroute, the merge gate enable went from -34.8 to +21.2 ps and
-  ``m_axis_tready`` into the skid gate from -9.5 to +22.3 ps, with hold at
-  FF still met. The reroute moved the root's clock 3.6 ps later at SS,
-  which left the cluster inputs at -2.6 ps on 21 end points before the
-  cluster input plan, which was not run on it. The change is not yet in
-  ``flow/rtr_fabric/eco.tcl``: it needs a whole top run with the plan and
-  the trim stage after it.
-- Repeatability: a second run of T16's floorplan to tree stages from the
-  same inputs gave 29,424 cells at the tree where the first gave 29,425, so
-  the tile's flow is not yet exactly repeatable at that stage; the final
-  layout signed off here is the first run's.
-- The views do not depend on the grade, checked on T14 at SS only: with
-  the func SDC's text under the 1g2 grade, ``flow/rtr_tile/views.tcl``
-  wrote a view that differs from func's in four figures by under 0.1 fs.
-  The 3-line ``func_1g2`` wrapper cannot be given to that script, because
-  the script drops the port drivers and delays by their text and the
-  wrapper hides them in the file it sources; written so, every clocked arc
-  moved by the driver's delay (19 ps at SS), the trap that the views'
-  filter exists for. The views are written from the func SDC. FF and TT
-  were not compared, nor T16.
+- Flat hold at FF is met at F18 by the top's own cells, with +1.4 ps at
+  the clusters and +0.8 ps in ``shift``. The tile's local inputs keep only
+  1 to 3 ps of hold of their own: T17 plans them to 3 ps before its last
+  reroute and to 1 ps after it, while the sign-off command's notes on
+  closing (``signoff help closing``, ASAP7 at 20,000 cells and more) give
+  hold inside a block as 4 to 6 ps worse flat than alone. A larger hold
+  margin on the tile's local inputs, whose setup at SS keeps 11 to 15 ps in
+  the tile, would leave the top's stage less to do; it was not tried.
+- Tile mutant 15 (a carry merge of the lane adder) survives the locked
+  bench; ``tests/bench_patches/tile_lane_carry.patch`` is the test that
+  catches it, for the lock to take up. The fabric's draw on F16 left one
+  survivor, 35 (``hit[6]`` of the root's match held at 0, entry 3 on row
+  0), which is fabric mutant 31's change drawn under a new number and is
+  proven by ``make mutant-proofs``.
+- ``make mutant-proofs`` and ``make equiv-release-1-4`` were last run on the
+  sources of ``d37637c``; the RTL has not changed since, and they were not
+  run again on T17, F17 and F18.
+- Repeatability: T17 is T16's layout from its swap stage on, and T16's
+  stages up to the tree could not be rebuilt byte for byte in the working
+  build (a rerun gave one flop a mirrored orientation at placement and one
+  buffer more at the tree). Two runs of the placement and tree stages in a
+  clean checkout gave equal databases, so the flow repeats itself there;
+  whether it repeats T16 was not settled. A clean checkout of ``69f1031``
+  ran the tile from RTL to its last swap round (the flow of T17 but for
+  the top's stages); that round's reports read setup +1.79 ps at SS and
+  hold +1.24 ps at FF (+0.57 ps in ``shift``), and its final stage and
+  sign-off were not run. Release run 2.0 rebuilds the tile and the top from
+  RTL, and its layouts, not T17 and F18, will be the release's.
+- The views do not depend on the grade at the tile (T17, all three corners,
+  section T17); the fabric's hand-off views were not compared across
+  grades.
 - Release run 2.0 (``make signoff`` from a clean checkout) was not made.

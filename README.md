@@ -23,7 +23,7 @@ grades). No port, credit or result moves by a cycle, `REVISION` still reads
 1, and both levels keep release 1.4's outline, rows, pins, supply grid and
 bumps.
 
-Closed so far:
+Closed:
 
 - Release 1.4's RTL, model and bench patches are folded into `rtl/`,
   `model/`, `tb/` and `tests/`, equal to release 1.4's patched copy
@@ -35,8 +35,7 @@ Closed so far:
 - The floorplans take release 1.4's core and root column from their
   settings, and `make drop-in-cases` (in CI), `drop-in-tile` and
   `drop-in-fabric` hold the pins and outline to release 1.4's
-  (`scripts/drop_in.py`). T16's LEF keeps release 1.4's 1,117 pins and its
-  outline.
+  (`scripts/drop_in.py`).
 - Release 1.4's layouts, T14 and F15, timed at 833 ps in sign-off's own
   sessions, failed setup by up to 53.7 ps in the tile and 35.5 ps in the
   root; their failing paths are sorted into classes in
@@ -45,31 +44,51 @@ Closed so far:
   (`rtl/rtr_lane_adder.sv`), proven equal to release 1.4's merge unit at
   its ports (`make equiv-release-1-4`); the locked bench passes, and
   `make mutant-proofs` proves the four old survivors again on the new text.
-- T16, the tile built for 833 ps, passed 26 of sign-off's checks: setup
-  +0.8 ps in `func_1g2` and +2.2 ps in `func` at SS, power 19.98 mW at the
-  1.2 GHz virus, drop 0.39% (`runs/speed_grade.rst`, section T16).
+- The tile's hold stage removes the hold buffers that the layout no longer
+  needs and tries each threshold swap on the timer (T17); the top's repair
+  stage repairs setup on its routed database, whose resizer crash is
+  explained and avoided (F17); the top's flat hold stage slows the top's
+  own cells on flat hold misses, each swap timed flat (F18).
+- **T17 is signed off**: `SIGNOFF PASS rtr_tile: 27 passed`, with
+  `func_1g2`, `func` and `shift` in one run (`runs/speed_grade.rst`,
+  section T17).
+- **F18, the top on T17, is signed off**: `SIGNOFF PASS rtr_fabric:
+  30 passed`, three modes in one run, and flat timing across both
+  levels passes in every mode and corner (`runs/speed_grade.rst`, sections
+  F17 and F18). F17, the top as the repair stage left it, had signed off
+  too but missed flat hold at FF by up to 1.7 ps; F18 adds the top's flat
+  hold stage. Scan shift through all 34 chains, the four-state reset, the
+  layout figures, drop-in, skew, the IR budget at 1.25 times the virus
+  power, the virus rates and the hand-off views pass on T17 and F18.
+
+| figure | limit | T17 (tile) | F18 (top) | release 1.4 (T14, F15) |
+|---|---|---|---|---|
+| setup at SS, `func_1g2` (833 ps) | no negative slack | +1.2 ps | +10.1 ps | tile -53.7 ps, top -35.5 ps |
+| setup at SS, `func` (889 ps) | no negative slack | +1.5 ps | +35.9 ps | tile +1.6 ps, top +20.5 ps |
+| hold, worst corner | no negative slack | +0.9 ps at FF | +8.0 ps at FF | tile +1.4 ps, top +5.0 ps |
+| power at the virus, TT | | 19.86 mW at 833 ps | 166.73 mW at 833 ps | 18.62 and 156.14 mW at 889 ps |
+| static drop | 0.7% tile, 1.7% top | 0.39% | 1.23% | 0.33% and 1.15% |
+| utilization of the tile | 52% within one point | 52.98% | | 52.4% |
+| SLVT share | at most 28% | 10.87% | 10.17% | 9.9% and 6.1% |
+| clock skew | at most 100 ps | 37.2 ps in the tile | 45.7 ps at SS, 41.5 ps at FF across the hierarchy | 39.7 and 40.3 ps flat |
+| flat timing, both levels | no negative slack | | pass in every mode and corner; hold at FF +1.4 ps at the clusters, +1.5 ps at the root | |
+| pins and outline | release 1.4's | equal (`make drop-in-tile`) | equal (`make drop-in-fabric`) | |
 
 Open:
 
-- T16 misses hold at FF by 0.18 ps on two end points (`local_rx_valid` to
-  `u_local_buffer.credits_owed[0]`) in every mode, listed in
-  `signoff/pending`.
-- T16's utilization is 53.12%, 10.4 um2 over the 53% limit, from the setup
-  repair that 833 ps needs; SLVT is 10.8% of the 28% allowed.
-- The top at 833 ps (F16) and its sign-off, flat timing and skew in both
-  functional modes, the views against flat timing, the IR budget, the
-  virus rates and the hand-off, all of which follow the top.
+- Release run 2.0 has not been made. T17 is T16's layout taken through the
+  changed closing stages, not a rebuild from RTL, and the release run will
+  rebuild both levels with the committed flow.
 - Tile mutant 15 (a carry merge of the lane adder) survives the locked
   bench; `tests/bench_patches/tile_lane_carry.patch` is the test that
   catches it, for the lock to take up.
-- The top's setup repair on its routed database: the resizer's crash is
-  explained and a working sequence was measured on F15, but it is not yet
-  in the flow (`runs/speed_grade.rst`, section Open).
-- Release run 2.0 has not been made. The func_1g2 closure took two
-  attempts (T15, T16); T15 showed that the flow alone cannot close the lane
-  add and exceeds the area limit.
+- The func_1g2 closure took three attempts (T15, T16, T17). `func` at
+  889 ps gains no margin in the tile (+1.5 ps against release 1.4's
+  +1.6 ps), since its binding end points are port windows whose budgets
+  scale with the period; the top gains (+35.9 against +20.5 ps).
 
-Until 2.0 is signed off, release 1.4 is the release.
+Until release run 2.0 signs it off from a clean checkout, release 1.4 is
+the release.
 
 ## Release 1.4: cluster fence, in metal only
 

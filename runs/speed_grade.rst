@@ -457,8 +457,12 @@ figures (SLVT 10.17%, channels 9.72 um), ``make drop-in-fabric``, clock skew
 24.83 mW, top 208.41 mW, 8 drops within their limits), the virus rates
 (tile: 25.6% of registers and 28.2% of data registers a cycle; root: 15.7%
 and 17.6%), the spare and decap reports, and the hand-off (``make handoff``:
-21 files written and read back). ``make view-difference`` on F18 had not
-finished when this record was written.
+21 files written and read back). ``make view-difference`` on F18 gives,
+at the 2,168 cluster ports, setup at SS of +29.7 ps flat and +35.5 ps
+through the views (the views up to 7.9 ps above flat, and up to 14.3 ps
+below), and hold at FF of +1.4 ps flat and +7.7 ps through the views (up
+to 6.5 ps above, 4.6 ps below). The views stay optimistic at the cluster
+ports by about 6 ps of hold, which is what the flat hold stage takes up.
 
 Open, and what was not checked
 ------------------------------

@@ -464,6 +464,15 @@ below), and hold at FF of +1.4 ps flat and +7.7 ps through the views (up
 to 6.5 ps above, 4.6 ps below). The views stay optimistic at the cluster
 ports by about 6 ps of hold, which is what the flat hold stage takes up.
 
+The fabric's views do not depend on the grade either. Written from F18's
+final database and SPEF with the func SDC under the 1g2 grade (``set
+::rtr_grade 1g2`` ahead of its text, ``build/view_grade_fabric``, one corner
+a session as ``make handoff`` writes them), its three timing views differ
+from F18's hand-off views in 2, 1 and 1 figures (the clock pin's
+clock-tree path: its ``max_clock_tree_path`` in each, and at SS its
+``min_clock_tree_path`` too), by at most 0.06 fs at SS,
+0.06 fs at TT and 0.07 fs at FF.
+
 Open, and what was not checked
 ------------------------------
 
@@ -495,7 +504,6 @@ Open, and what was not checked
   hold +1.24 ps at FF (+0.57 ps in ``shift``), and its final stage and
   sign-off were not run. Release run 2.0 rebuilds the tile and the top from
   RTL, and its layouts, not T17 and F18, will be the release's.
-- The views do not depend on the grade at the tile (T17, all three corners,
-  section T17); the fabric's hand-off views were not compared across
-  grades.
+- The views do not depend on the grade at either level (T17 and F18, all
+  three corners, sections T17 and F18).
 - Release run 2.0 (``make signoff`` from a clean checkout) was not made.

@@ -58,13 +58,14 @@ report_tns
 # Repair setup
 repair_timing -setup -repair_tns 100
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
-# Check supplies and constraints again
-global_connect
-check_supplies
-check_constraints $build
-
-write_db $build/5_place.odb
-puts "place: wrote $build/5_place.odb"
+# Write the legal placement for the mirroring session
+# optimize_mirroring run here, after repair in the same session, flipped one
+# register differently from run to run: of nine runs from one 4_scan.odb,
+# four mirrored 10,348 cells and five 10,349, and the one register changed
+# routing and timing downstream. From this database read back it flipped the same
+# 10,348 cells in eight sessions at 1 and 8 threads, so flow/rtr_tile/mirror.tcl
+# does it in a session of its own.
+write_db $build/5_place_legal.odb
+puts "place: wrote $build/5_place_legal.odb"

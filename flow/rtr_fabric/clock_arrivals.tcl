@@ -135,21 +135,38 @@ proc balance_clock {insertion} {
     }
     $inst swapMaster $built
     # Keep the buffer if some unit moves apart from the others
-    set uneven 0
+    # Its spread is the most that one of its swaps moves two units apart.
+    set spread 0.0
     foreach vt {R SL} {
       foreach corner {SS FF} {
         set values {}
         foreach unit $units { lappend values [dict get $options $vt $unit $corner] }
-        if {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values] > 0.5} { set uneven 1 }
+        set spread [expr {max($spread, [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]
       }
     }
-    if {$uneven} {
-      lappend knobs [list $inst $options]
+    if {$spread > 0.5} {
+      lappend knobs [list $inst $options $spread]
     }
   }
   puts "balance: [llength $knobs] buffers move the units apart: [join [lmap knob $knobs {[lindex $knob 0] getName}] { }]"
-  if {[llength $knobs] > 12} {
-    error "balance: [llength $knobs] buffers to search, at most 12"
+
+  # Search the fourteen that move the units furthest apart
+  # The search below tries all three flavours of each buffer, 4.8 million
+  # sets for fourteen, and each one more triples it (twelve took under a
+  # minute, thirteen a few). Tops on T16 and T17 had 10 and 11 such buffers,
+  # and one on the first tile of release run 2.0 had 13, where the root's own
+  # buffer, clkroot_0, moved the units least of all but was the one that
+  # moves the root against the tiles. The buffers left out beyond fourteen
+  # are those whose swaps move the units least against each other; the list
+  # is sorted by name before, and lsort keeps the order of equals, so that
+  # ties fall the same way in every run.
+  if {[llength $knobs] > 14} {
+    set ranked [lsort -real -decreasing -index 2 $knobs]
+    set left [lrange $ranked 14 end]
+    set knobs [lsort -command {apply {{a b} {string compare [[lindex $a 0] getName] [[lindex $b 0] getName]}}} \
+      [lrange $ranked 0 13]]
+    puts "balance: left out, moving the units least: [join [lmap knob $left \
+      {format "%s %.2f ps" [[lindex $knob 0] getName] [lindex $knob 2]}] {, }]"
   }
 
   # Search every combination on the additive model

@@ -111,9 +111,10 @@ $(TILE_BUILD)/6_5_swap.odb: $(TILE_BUILD)/stamps/6_5_swap.sha256
 # corners loaded leave many of them, and the specification holds
 # utilization to 52% within one point. With a floor of 5 ps the trim ran out
 # of buffers before the target in release run 2.0 (176 removed, 12.83 um2 of
-# 42.21) and in a clean checkout of the same flow, and both ended at 53.03 to
-# 53.04%; on the first, a floor of 4 ps removed 265 (19.32 um2). The floor
-# stays above the 3 ps to which the stage plans hold.
+# 42.21) and in a clean checkout of the same flow (176, 12.83 um2 of 40.55),
+# and both tiles ended at 53.03 to 53.04%. On the second, a floor of 4 ps
+# removed 241 (17.57 um2), and the tile ended at 52.98%. The floor stays
+# above the 3 ps to which the stage plans hold.
 # A miss then takes a swap tried on the timer, or else a hold buffer, and
 # the layout is routed again like the window ECO. Hold is planned to 3 ps,
 # since that reroute took 1 ps of hold from a local input on T16
@@ -123,7 +124,7 @@ $(TILE_BUILD)/6_5_swap.odb: $(TILE_BUILD)/stamps/6_5_swap.sha256
 # since a reroute alone moves the window by a few ps.
 TILE_HOLD := $(TILE_BUILD)/hold
 TILE_TRIM_UTILIZATION ?= 0.527
-TILE_TRIM_FLOOR ?= 5
+TILE_TRIM_FLOOR ?= 4
 $(eval $(call tile_stamp,6_6_plan,$(TILE_BUILD)/6_5_swap.odb $(TILE_WINDOW_SCRIPTS) flow/common/platform.tcl,TRIM=$(TILE_TRIM_UTILIZATION) $(TILE_TRIM_FLOOR)))
 $(TILE_HOLD)/edits_0.tcl $(TILE_HOLD)/edits_1.tcl $(TILE_HOLD)/edits_2.tcl $(TILE_HOLD)/edits_3.tcl &: $(TILE_BUILD)/stamps/6_6_plan.sha256
 	@mkdir -p $(TILE_BUILD)/logs

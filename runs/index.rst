@@ -29,6 +29,9 @@ T14   tile    4         final   +1.6     0         +1.4      0        0     4,48
 T15   tile    4         swap    -16.6    n/a       +0.1      0        0     4,590.8      Speed grade at 1.2 GHz
 T16   tile    4         final   +0.8     0         -0.2      0        0     4,548.3      Speed grade at 1.2 GHz
 T17   tile    4         final   +1.2     0         +0.9      0        0     4,536.3      Speed grade at 1.2 GHz
+T18   tile    4         final   +1.8     0         +1.2      0        0     4,540.5      Release run 2.0
+T19   tile    4         final   +0.4     0         -0.05     0        0     4,541.6      Release run 2.0
+T20   tile    4         final   +1.2     0         +1.2      0        0     4,536.4      Release run 2.0
 F1    fabric  6         place   -606     n/a       n/a       n/a      n/a   n/a          First synthesis of the fabric top
 F2    fabric  4         place   +43.8    0         +0.1      n/a      n/a   2,204        First synthesis of the fabric top
 F3    fabric  4         final   -34.8    n/a       +2.6      0        0     2,454.8      Clock tree and routing of the fabric
@@ -51,6 +54,8 @@ F16   fabric  4         final   +4.5     0         +5.9      0        0     2,53
 F16p  fabric  4         final   +16.9    0         +6.6      0        0     n/a          Speed grade at 1.2 GHz
 F17   fabric  4         final   +10.1    0         +5.5      0        0     2,560.4      Speed grade at 1.2 GHz
 F18   fabric  4         final   +10.1    0         +8.0      0        0     2,560.4        Speed grade at 1.2 GHz
+F19   fabric  4         route   +3.0     n/a       -11.8     0        0     n/a          Release run 2.0
+F19r  fabric  4         eco     +4.5     n/a       +5.5      0        0     n/a          Release run 2.0
 ===== ======= ========= ======= ======== ========= ========= ======== ===== ============ ===========================
 
 T1 and F1 ran on RTL that has since changed and can't be rebuilt from this
@@ -153,3 +158,18 @@ misses hold at FF by up to 1.0 ps (1.7 ps in ``shift``). F18 is F17's
 trimmed top through the flat hold stage (152 threshold swaps of the top's
 own cells) and the final stage; its flat timing passes, and its slacks are
 sign-off's.
+
+T18 to T20, F19 and F19r come from release run 2.0 and the runs that traced
+its failure (``runs/release_2.0.rst``). T19 and F19 are the release run's
+own, from a clean checkout of ``64b514e``: T19's sign-off failed ``slack``
+and ``electrical`` (hold -0.05 ps, slew at seven clock-gate enables), and
+F19's repair stage stopped on its clock balance, so its figures are the
+routing stage's two-corner summary. T18 is the tile of an earlier clean
+checkout of ``69f1031`` (the same tile flow), whose placement differs from
+T19's by one mirrored register; it was taken through its final stage and
+signed off (``SIGNOFF PASS``, 26 passed), and missed utilization at
+53.03%. T20 is T18 from its hold stage on with the trim floor at 4 ps
+(``d4cf933``): ``SIGNOFF PASS``, 26 passed, and 52.98%. F19r is F19's
+routed top through the repair stage with the balance search of
+``b7b0a5b``; its figures are that stage's two-corner summary, and it was
+not taken further.

@@ -490,20 +490,26 @@ Open, and what was not checked
   survivor, 35 (``hit[6]`` of the root's match held at 0, entry 3 on row
   0), which is fabric mutant 31's change drawn under a new number and is
   proven by ``make mutant-proofs``.
-- ``make mutant-proofs`` and ``make equiv-release-1-4`` were last run on the
-  sources of ``d37637c``; the RTL has not changed since, and they were not
-  run again on T17, F17 and F18.
+- ``make mutant-proofs`` and ``make equiv-release-1-4`` read only the
+  sources. Both passed in release run 2.0 on the sources of ``64b514e``
+  (tile mutants 100 and 107 and fabric 31 and 34 proven, each check's setup
+  failing on its bad input; the rewritten units equal release 1.4, and the
+  proof fails on its flipped copy).
 - Repeatability: T17 is T16's layout from its swap stage on, and T16's
   stages up to the tree could not be rebuilt byte for byte in the working
   build (a rerun gave one flop a mirrored orientation at placement and one
-  buffer more at the tree). Two runs of the placement and tree stages in a
-  clean checkout gave equal databases, so the flow repeats itself there;
-  whether it repeats T16 was not settled. A clean checkout of ``69f1031``
-  ran the tile from RTL to its last swap round (the flow of T17 but for
-  the top's stages); that round's reports read setup +1.79 ps at SS and
-  hold +1.24 ps at FF (+0.57 ps in ``shift``), and its final stage and
-  sign-off were not run. Release run 2.0 rebuilds the tile and the top from
-  RTL, and its layouts, not T17 and F18, will be the release's.
+  buffer more at the tree). Release run 2.0 (``runs/release_2.0.rst``)
+  found the cause: the mirroring after repair in the placement session
+  flips one register differently from run to run, and the run's tile (T19)
+  failed sign-off where an earlier clean checkout's (T18) passed. The flow
+  now mirrors in a session of its own, which repeats and gives T18's
+  placement byte for byte, and trims hold buffers to 4 ps of hold, which
+  takes T18 from its hold stage on to 52.98% utilization (T20,
+  ``SIGNOFF PASS``). T17 and F18 stay working-build layouts that the flow
+  does not rebuild.
 - The views do not depend on the grade at either level (T17 and F18, all
   three corners, sections T17 and F18).
-- Release run 2.0 (``make signoff`` from a clean checkout) was not made.
+- Release run 2.0 (``make signoff`` from a clean checkout of ``64b514e``)
+  did not sign release 2.0 off: its tile failed sign-off and its top's
+  repair stage stopped (``runs/release_2.0.rst``). It has to be made again
+  with the flow of ``d4cf933`` or later.

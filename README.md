@@ -12,7 +12,9 @@ top, `rtr_fabric`, holds the root unit at the west end.
 
 Release 1.4 is the signed-off release, at 1.125 GHz. Release 2.0, a 1.2 GHz
 speed grade (833 ps at SS) of the same function in release 1.4's outline, is
-in work on this branch: see the next section for what is closed and open.
+in work on this branch: its layouts sign off in the working build, but its
+first release run, from a clean checkout, did not (`runs/release_2.0.rst`).
+See the next section for what is closed and open.
 
 ## Release 2.0: a 1.2 GHz speed grade
 
@@ -76,9 +78,23 @@ Closed:
 
 Open:
 
-- Release run 2.0 has not been made. T17 is T16's layout taken through the
-  changed closing stages, not a rebuild from RTL, and the release run will
-  rebuild both levels with the committed flow.
+- **Release run 2.0 did not sign release 2.0 off** (`runs/release_2.0.rst`,
+  commit `64b514e`). The tile it built from RTL failed sign-off by 0.05 ps
+  of hold at one end point and by 5.8 ps of slew at seven clock-gate
+  enables, and its utilization (53.04%) missed the specification's limit;
+  the top's repair stage stopped on its clock balance (13 buffers to
+  search, at most 12), so no top was built. The cause is a placement that
+  did not repeat: one register mirrored in some runs and not in others.
+  The flow now mirrors in a session of its own, which repeats and places
+  the tile as an earlier clean checkout did (T18, whose tile signed off but
+  missed utilization at 53.03%), and its hold stage trims spare hold
+  buffers down to 4 ps of hold: T18 taken from its hold stage on that way,
+  T20, signs off (`SIGNOFF PASS rtr_tile: 26 passed`, setup +1.16 ps, hold
+  +1.16 ps) at 52.98% utilization. The top's balance search now takes up
+  to 14 buffers. Release run 2.0 has to be made again with this flow.
+- T17 and F18, the signed-off layouts above, are working-build layouts:
+  T17 is T16's layout taken through the changed closing stages, not a
+  rebuild from RTL, and the flow does not rebuild it.
 - Tile mutant 15 (a carry merge of the lane adder) survives the locked
   bench; `tests/bench_patches/tile_lane_carry.patch` is the test that
   catches it, for the lock to take up.
@@ -87,8 +103,8 @@ Open:
   +1.6 ps), since its binding end points are port windows whose budgets
   scale with the period; the top gains (+35.9 against +20.5 ps).
 
-Until release run 2.0 signs it off from a clean checkout, release 1.4 is
-the release.
+Until a release run signs release 2.0 off from a clean checkout, release
+1.4 is the release.
 
 ## Release 1.4: cluster fence, in metal only
 
@@ -259,8 +275,11 @@ spare and decap reports (`spares-*`, `decap-*`) and the mutant proofs
 (`mutant-proofs`). The tile's sign-off and own checks run beside the top's
 layout, and once the top is final, its sign-off, the hand-off views and the
 checks across both levels run side by side. Release run 1.3, the last run
-of this order, took 2 hours 58 minutes (10,652 s) from an empty `build/` on
-this machine's 15 cores (`runs/release_1.3.rst`).
+of this order that went through, took 2 hours 58 minutes (10,652 s) from an
+empty `build/` on this machine's 15 cores (`runs/release_1.3.rst`). Release
+run 2.0 built the tile from RTL to its views in 1 hour 40 minutes and
+stopped in the top's repair stage after 2 hours 30 minutes
+(`runs/release_2.0.rst`).
 
 ## Layout of the repository
 

@@ -56,6 +56,8 @@ F17   fabric  4         final   +10.1    0         +5.5      0        0     2,56
 F18   fabric  4         final   +10.1    0         +8.0      0        0     2,560.4        Speed grade at 1.2 GHz
 F19   fabric  4         route   +3.0     n/a       -11.8     0        0     n/a          Release run 2.0
 F19r  fabric  4         eco     +4.5     n/a       +5.5      0        0     n/a          Release run 2.0
+F20   fabric  4         final   +4.2     0         +7.9      0        0     2,596.3      Release run 2.0
+F21   fabric  4         final   +4.3     0         +7.1      0        0     2,600.6      Release run 2.0
 ===== ======= ========= ======= ======== ========= ========= ======== ===== ============ ===========================
 
 T1 and F1 ran on RTL that has since changed and can't be rebuilt from this
@@ -172,4 +174,10 @@ signed off (``SIGNOFF PASS``, 26 passed), and missed utilization at
 (``d4cf933``): ``SIGNOFF PASS``, 26 passed, and 52.98%. F19r is F19's
 routed top through the repair stage with the balance search of
 ``b7b0a5b``; its figures are that stage's two-corner summary, and it was
-not taken further.
+not taken further. F20 and F21 are the top from F19's placed database
+through every later stage of ``b7b0a5b``, on T18's and on T20's views; both
+signed off (``SIGNOFF PASS``, 29 passed), and both fail flat timing on
+cluster hold in ``shift`` at FF (-0.5 and -0.9 ps). T20 and F21 are the
+pair that the flow of ``d4cf933`` should build from RTL, since it repeats
+T18's placement byte for byte; that the later stages repeat was not tested
+here, and the pair was not built by one ``make signoff``.

@@ -151,6 +151,42 @@ release run's, T18 the earlier clean checkout's tile.
   after the repairs setup +4.54 ps and hold +5.49 ps in the stage's
   two-corner summary. F19r was not taken further.
 
+- **Tops on T18 and T20.** F20 and F21 are the top built from F19's
+  placed database by ``make fabric-final`` with the flow of ``b7b0a5b`` on
+  the views of T18 and of T20. Both ran through every stage; the repair
+  stage's balance swapped all 13 buffers, and the flat hold stage made 272
+  and 299 swaps in its two rounds.
+
+  ============================ ===================== =====================
+  figure                       F20 (on T18)          F21 (on T20)
+  ============================ ===================== =====================
+  sign-off                     ``SIGNOFF PASS``,     ``SIGNOFF PASS``,
+                               29 passed             29 passed
+  setup at SS, worst mode      +4.2 ps               +4.3 ps
+  hold, worst corner           +7.9 ps               +7.1 ps
+  power at the virus, TT       167.29 mW             167.27 mW
+  flat timing                  **fails**: cluster    **fails**: cluster
+                               hold in ``shift`` at  hold in ``shift`` at
+                               FF -0.5 ps (6 end     FF -0.9 ps (6 end
+                               points); +0.4 ps in   points); +0.1 ps in
+                               the functional modes  the functional modes
+  ============================ ===================== =====================
+
+  ``lock`` was not applicable in those checkouts, which stand apart from
+  the lock. On F21 the layout figures (SLVT 10.16%), ``make
+  drop-in-fabric`` (2,527 pins), the four-state reset, clock skew (51.7 ps
+  at SS and 37.3 ps at FF across the hierarchy) and the spare report pass;
+  its drop is 1.23%. The flat misses are on the tiles' local inputs: the
+  worst of F21's is ``cluster4_rx_data[14]`` into ``u_tile_r1c0``'s
+  ``u_local_buffer.u_sum_slots.g_slot[1].data[14]_reg``, behind the top's
+  input buffer ``input1731``, which is RVT already, and the flat stage's
+  unresolved list names that end point and the sum slots' gate enables on
+  the column-0 tiles, where no slower flavour keeps setup. They are what the
+  speed grade's notes leave open: the tile keeps 1 to 3 ps of hold of its
+  own on those inputs, and flat timing takes more (``runs/speed_grade.rst``,
+  section Open). The trim down to 4 ps takes a little more of it (F21's
+  miss is 0.4 ps deeper than F20's).
+
 Not fixed in the flow: the two kinds of tile miss that T19 showed. The hold
 stage plans one swap or one buffer at a time, so a register whose setup
 and hold branches leave a window narrower than a buffer's cost has no

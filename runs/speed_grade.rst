@@ -483,7 +483,11 @@ Open, and what was not checked
   closing (``signoff help closing``, ASAP7 at 20,000 cells and more) give
   hold inside a block as 4 to 6 ps worse flat than alone. A larger hold
   margin on the tile's local inputs, whose setup at SS keeps 11 to 15 ps in
-  the tile, would leave the top's stage less to do; it was not tried.
+  the tile, would leave the top's stage less to do; it was not tried. On
+  the tiles of the flow after release run 2.0 (T18 and T20) the top's flat
+  stage falls short: F20 and F21 sign off but miss flat cluster hold in
+  ``shift`` at FF by 0.5 and 0.9 ps, behind top input buffers that are RVT
+  already (``runs/release_2.0.rst``, section After the run).
 - Tile mutant 15 (a carry merge of the lane adder) survives the locked
   bench; ``tests/bench_patches/tile_lane_carry.patch`` is the test that
   catches it, for the lock to take up. The fabric's draw on F16 left one

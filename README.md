@@ -91,7 +91,13 @@ Open:
   buffers down to 4 ps of hold: T18 taken from its hold stage on that way,
   T20, signs off (`SIGNOFF PASS rtr_tile: 26 passed`, setup +1.16 ps, hold
   +1.16 ps) at 52.98% utilization. The top's balance search now takes up
-  to 14 buffers. Release run 2.0 has to be made again with this flow.
+  to 14 buffers; the top built on T20 that way, F21, signs off
+  (`SIGNOFF PASS rtr_fabric: 29 passed`, setup +4.3 ps, hold +7.1 ps) but
+  **fails flat timing**: cluster hold in `shift` at FF misses by 0.9 ps at
+  6 end points on the tiles' local inputs, which the top's flat hold stage
+  cannot slow further. That needs a fix, in the tile's hold margin on its
+  local inputs or in the top's flat stage, before release run 2.0 is made
+  again.
 - T17 and F18, the signed-off layouts above, are working-build layouts:
   T17 is T16's layout taken through the changed closing stages, not a
   rebuild from RTL, and the flow does not rebuild it.

@@ -173,10 +173,16 @@ release run's, T18 the earlier clean checkout's tile.
   ============================ ===================== =====================
 
   ``lock`` was not applicable in those checkouts, which stand apart from
-  the lock. On F21 the layout figures (SLVT 10.16%), ``make
-  drop-in-fabric`` (2,527 pins), the four-state reset, clock skew (51.7 ps
-  at SS and 37.3 ps at FF across the hierarchy) and the spare report pass;
-  its drop is 1.23%. The flat misses are on the tiles' local inputs: the
+  the lock. Every other own check of the top was run on F21 and passes:
+  scan shift through all 34 chains and the four-state reset, the layout
+  figures (SLVT 10.16%), ``make drop-in-fabric`` (2,527 pins), clock skew
+  (51.7 ps at SS and 37.3 ps at FF across the hierarchy), the spare and
+  decap reports, the hand-off (21 files written and read back), the IR maps
+  and budget (1.25 times the power: tile 24.90 mW, top 209.09 mW, 8 drops
+  within their limits) and the virus rates (root 15.7% of its registers a
+  cycle); its drop is 1.23%. ``make view-difference`` gives, at the 2,168
+  cluster ports, hold at FF of +0.06 ps flat and +7.11 ps through the
+  views (up to 7.1 ps optimistic). The flat misses are on the tiles' local inputs: the
   worst of F21's is ``cluster4_rx_data[14]`` into ``u_tile_r1c0``'s
   ``u_local_buffer.u_sum_slots.g_slot[1].data[14]_reg``, behind the top's
   input buffer ``input1731``, which is RVT already, and the flat stage's

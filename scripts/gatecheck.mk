@@ -6,8 +6,8 @@ OPENROAD_PYTHON = openroad -python -no_splash -exit -threads 1
 OPENROAD_STDIN = openroad -no_init -no_splash -threads 1 -exit /dev/stdin
 
 GATE_BUILD ?= build/scan_sim
-GATE_TILE_DB ?= $(firstword $(wildcard build/rtr_tile/6_final.odb) build/rtr_tile/5_place.odb)
-GATE_FABRIC_DB ?= $(firstword $(wildcard build/rtr_fabric/6_final.odb) build/rtr_fabric/5_place.odb)
+GATE_TILE_DB ?= build/rtr_tile/6_final.odb
+GATE_FABRIC_DB ?= build/rtr_fabric/6_final.odb
 GATE_TILE_CHAINS ?= build/rtr_tile/scan_chains.csv
 GATE_FABRIC_CHAINS ?= build/rtr_fabric/scan_chains.csv
 GATE_TILE_NETLIST ?= $(GATE_BUILD)/rtr_tile.v
@@ -26,9 +26,13 @@ gatecheck-always:
 
 # Hash stamps of the databases
 # A stamp changes only with its database's content or path, so the lists and
-# netlists follow a database that is swapped for an older one too.
+# netlists follow a database that is swapped for an older one too. The checks
+# and the hand-off's chain lists read each level's final database, and fail
+# without it.
 $(GATE_BUILD)/stamps/%_db.sha256: gatecheck-always
 	@mkdir -p $(@D)
+	@test -f $(if $(filter tile,$*),$(GATE_TILE_DB),$(GATE_FABRIC_DB)) \
+	  || { echo "gatecheck: FAIL $(if $(filter tile,$*),$(GATE_TILE_DB),$(GATE_FABRIC_DB)) does not exist"; exit 1; }
 	@sha256sum $(if $(filter tile,$*),$(GATE_TILE_DB),$(GATE_FABRIC_DB)) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 

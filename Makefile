@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 
 IMAGES := doc/images
 
-.PHONY: pictures help test bench bench-tile bench-fabric reference model flow-ci early early-tile early-fabric signoff clean
+.PHONY: pictures help test bench bench-tile bench-fabric reference model flow-ci corner-arcs corner-arcs-cases early early-tile early-fabric signoff clean
 
 help:
 	@echo "make test       the continuous-integration checks"
@@ -45,7 +45,17 @@ early-fabric: fabric-synth
 # Continuous integration
 test: reference bench flow-ci early
 
-flow-ci: tile-check drop-in-cases grade-cases spares-cases decap-cases
+flow-ci: tile-check drop-in-cases grade-cases spares-cases decap-cases corner-arcs corner-arcs-cases
+
+# FF delays in the flow's two-corner sessions against FF alone
+corner-arcs:
+	scripts/corner_arcs.sh build/corner_arcs
+
+# A two-corner session whose FF corner reads the SS files, meant to fail
+corner-arcs-cases:
+	@echo "corner_arcs: FF corner read from the SS files, meant to fail"
+	ARCS_FAST_FILES=SS scripts/corner_arcs.sh build/corner_arcs_cases | tee build/corner_arcs_cases.log; test $${PIPESTATUS[0]} -ne 0
+	grep -q "FAIL FF arrivals differ" build/corner_arcs_cases.log
 
 # Sign-off of both levels
 # Every level is built to GDS with its hand-off views, the sign-off command

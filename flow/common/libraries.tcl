@@ -1,10 +1,11 @@
 # Timing libraries and analysis corners
 
 # Silence known Liberty warnings
-# The kit's RVT FF file for the SIMPLE cells is a newer release whose XOR,
-# XNOR and HA arcs are split differently from the SS file (STA-1111). Those
-# arcs then take their delays from the SS cell at FF, which is pessimistic for
-# hold only on those few RVT cells.
+# The kit's RVT FF file for the SIMPLE cells is a newer release, whose XOR,
+# XNOR and HA cells carry an unconditional arc beside the two conditional
+# ones that the SS file has. STA-1111 names those extra arcs. Every SS arc
+# still finds its FF arc, so the FF corner times these cells with FF delays,
+# exactly as a session with FF alone does (make corner-arcs).
 source $platform_dir/liberty_suppressions.tcl
 suppress_message STA 1111
 

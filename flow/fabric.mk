@@ -19,11 +19,13 @@ FABRIC_TILE_VIEWS = $(TILE_ABSTRACT)/rtr_tile.lef $(foreach corner,SS TT FF,$(TI
 FABRIC_OPENROAD = $(FABRIC_ENV) openroad -no_init -exit -log
 
 # Hash stamp of a stage's inputs
-# A stage reruns when the content of an input changes, never on a date.
+# A stage reruns when the content of an input changes, never on a date. A
+# third argument gives the stage's settings from make, which count as inputs
+# too.
 define fabric_stamp
 $(FABRIC_BUILD)/stamps/$(1).sha256: $(2) fabric-always
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
+	@{ sha256sum $(2); $(if $(3),echo "$(3)";) } > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -90,10 +92,14 @@ $(FABRIC_BUILD)/6_2_route.odb: $(FABRIC_BUILD)/stamps/6_2_route.sha256
 	@cat $(FABRIC_BUILD)/reports/6_2_route_summary.txt
 
 # Repair on extracted parasitics, and the second routing
+# The repair and the cluster input plan keep FABRIC_CLUSTER_HOLD_ALLOWANCE ps
+# of hold at FF on the cluster inputs beyond their margins, for the views'
+# optimism against flat timing there (flow/rtr_fabric/eco.tcl).
+FABRIC_CLUSTER_HOLD_ALLOWANCE ?= 5
 $(eval $(call fabric_stamp,6_3_eco,$(FABRIC_BUILD)/6_2_route.odb flow/rtr_fabric/eco.tcl flow/rtr_fabric/clock_arrivals.tcl $(TILE_INSERTION) \
-  flow/common/routing.tcl flow/common/parasitics.tcl $(FABRIC_SETUP) $(FABRIC_SDC)))
+  flow/common/routing.tcl flow/common/parasitics.tcl $(FABRIC_SETUP) $(FABRIC_SDC),ALLOWANCE=$(FABRIC_CLUSTER_HOLD_ALLOWANCE)))
 $(FABRIC_BUILD)/6_3_eco.odb: $(FABRIC_BUILD)/stamps/6_3_eco.sha256
-	$(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/6_3_eco.log flow/rtr_fabric/eco.tcl > /dev/null
+	FABRIC_CLUSTER_HOLD_ALLOWANCE=$(FABRIC_CLUSTER_HOLD_ALLOWANCE) $(FABRIC_OPENROAD) $(FABRIC_BUILD)/logs/6_3_eco.log flow/rtr_fabric/eco.tcl > /dev/null
 	@cat $(FABRIC_BUILD)/reports/6_3_eco_summary.txt
 
 # Cluster input plan and its ECO
@@ -108,10 +114,10 @@ $(FABRIC_BUILD)/reports/6_3_eco_offsets.txt: $(FABRIC_BUILD)/6_3_eco.odb
 
 $(eval $(call fabric_stamp,6_4_plan,$(FABRIC_BUILD)/6_3_eco.odb $(FABRIC_BUILD)/reports/6_3_eco_offsets.txt flow/rtr_fabric/window.sh flow/rtr_fabric/window.tcl \
   flow/rtr_fabric/window_plan.py flow/rtr_tile/window_extract.tcl $(FABRIC_SDC) constraints/rtr_fabric_shift.sdc \
-  $(FABRIC_TILE_VIEWS) flow/common/platform.tcl))
+  $(FABRIC_TILE_VIEWS) flow/common/platform.tcl,ALLOWANCE=$(FABRIC_CLUSTER_HOLD_ALLOWANCE)))
 $(FABRIC_WINDOW)/edits.tcl: $(FABRIC_BUILD)/stamps/6_4_plan.sha256
 	mkdir -p $(FABRIC_BUILD)/logs
-	TILE_ABSTRACT=$(TILE_ABSTRACT) THREADS=$(FABRIC_THREADS) WINDOW_OFFSETS=$(FABRIC_BUILD)/reports/6_3_eco_offsets.txt flow/rtr_fabric/window.sh $(FABRIC_BUILD)/6_3_eco.odb $(FABRIC_WINDOW) \
+	WINDOW_ALLOWANCE=$(FABRIC_CLUSTER_HOLD_ALLOWANCE) TILE_ABSTRACT=$(TILE_ABSTRACT) THREADS=$(FABRIC_THREADS) WINDOW_OFFSETS=$(FABRIC_BUILD)/reports/6_3_eco_offsets.txt flow/rtr_fabric/window.sh $(FABRIC_BUILD)/6_3_eco.odb $(FABRIC_WINDOW) \
 	  > $(FABRIC_BUILD)/logs/6_4_plan.log 2>&1 || { tail -20 $(FABRIC_BUILD)/logs/6_4_plan.log; exit 1; }
 	@grep "^window_plan:" $(FABRIC_BUILD)/logs/6_4_plan.log
 

@@ -132,7 +132,18 @@ puts "eco: [llength $held] cells held on the cluster inputs"
 set_dont_touch $held
 repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 unset_dont_touch $held
+
+# Repair the cluster inputs' hold beyond the views' reading
+# At the cluster ports the tile's views read hold at FF 6 to 7 ps better
+# than flat timing (make view-difference: 6.1 ps on F17, 7.1 ps on F21), and
+# flat timing of F21 missed hold in shift there by 0.9 ps. Their minimum
+# input delay is lowered by the allowance for this repair only, and the
+# cluster input plan keeps the same allowance.
+set cluster_hold_allowance $::env(FABRIC_CLUSTER_HOLD_ALLOWANCE)
+puts [format "eco: cluster input hold allowance %.1f ps" $cluster_hold_allowance]
+set_input_delay {*}$outside -min [expr {-$cluster_hold_allowance}] $cluster_inputs
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+set_input_delay {*}$outside -min 0 $cluster_inputs
 puts "eco: after the repairs"
 report_worst_slack -max
 report_worst_slack -min
@@ -200,6 +211,7 @@ puts $summary "clock arrivals as routed: $arrivals_before"
 puts $summary "clock balance swaps: [expr {[llength $balance_swaps] ? $balance_swaps : {none}}]"
 puts $summary "clock arrivals after the swaps: $arrivals_balanced"
 puts $summary [format "hold margin %.1f ps, setup kept by hold buffers %.1f ps" $hold_margin $hold_setup_margin]
+puts $summary [format "cluster input hold allowance %.1f ps" $cluster_hold_allowance]
 puts $summary "DRC markers $markers after detailed routing"
 puts $summary "run time [expr {[clock seconds] - $started}] s"
 close $summary

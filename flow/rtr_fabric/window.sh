@@ -24,10 +24,16 @@ if [ -z "${offset_ff:-}" ]; then
 fi
 late=$(python3 -c "print(max(0.0, $offset_ff))")
 early=$(python3 -c "print(max(0.0, -$offset_ss))")
-margin=$(python3 -c "print($margin + $late)")
-swap_margin=$(python3 -c "print($swap_margin + $late)")
+
+# Keep the repair stage's allowance as well
+# The tile's views read hold at the cluster ports better than flat timing
+# does, so both hold margins grow by the allowance that the repair stage
+# repaired to.
+allowance=${WINDOW_ALLOWANCE:?name the cluster input hold allowance in WINDOW_ALLOWANCE}
+margin=$(python3 -c "print($margin + $late + $allowance)")
+swap_margin=$(python3 -c "print($swap_margin + $late + $allowance)")
 setup_goal=$(python3 -c "print($setup_goal + $early)")
-echo "window: root offset SS $offset_ss ps, FF $offset_ff ps; hold margins $margin and $swap_margin ps, setup goal $setup_goal ps"
+echo "window: root offset SS $offset_ss ps, FF $offset_ff ps; allowance $allowance ps; hold margins $margin and $swap_margin ps, setup goal $setup_goal ps"
 mkdir -p "$folder"
 rm -f "$folder"/edits.tcl "$folder"/*.tsv
 

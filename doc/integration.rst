@@ -289,7 +289,9 @@ the fabric. The fabric's testbench does the same. The fabric sends its
 initial credits once after its own reset. A cluster that leaves reset later,
 or is reset on its own while the fabric runs, loses them and can never send a
 partial sum, and every reduction that names it hangs until the whole fabric
-is reset. Reset a cluster only together with the fabric.
+is reset. A request to a cluster that has sent no credits also holds up every
+later packet through its tile's input (Interface of the fabric and the tile,
+section Cluster fence). Reset a cluster only together with the fabric.
 
 Cluster fence and revisions (release 1.4)
 -----------------------------------------

@@ -74,12 +74,12 @@ The tile returns a ``local_rx`` credit in the cycle after it writes the flit,
 since the merge unit always takes the flit one cycle after the write. The
 cluster holds one credit count for the link, so every flit that it sends takes
 a credit. A cluster must answer a request only after it has received the
-request's tail. An earlier answer could complete the reduction at the root
-while the root is still sending the payload, and the root could then hand out
-the tag again. The cluster models of both testbenches and both protocol models
-answer only after the tail. A VN0 flit on ``local_rx`` is dropped and counted,
-and its credit is returned in the same cycle as a written flit's would be, so
-a cluster that sends one loses nothing. While the three initial credits are
+request's tail, so that the result of a reduction that reaches a cluster leaves
+``m_axis`` only after the last beat of its descriptor was taken. The cluster
+models of both testbenches and both protocol models answer only after the
+tail. A VN0 flit on ``local_rx`` is dropped and counted, and its credit is
+returned in the same cycle as a written flit's would be, so a cluster that
+sends one loses nothing. While the three initial credits are
 still being sent after reset, a credit for a written flit waits behind them,
 one pulse per cycle, so that no pulse is lost.
 
@@ -239,7 +239,10 @@ leave in the same cycle.
 
 When one output has a VN0 flit and a VN1 result ready in the same cycle, a
 priority bit that is shared by the whole tile and changes every cycle decides
-between them. Results waiting for one parent leave in round robin order.
+between them. The bit decides only against the packet that holds the output.
+A free output goes to a waiting result that has a VN1 credit, ahead of a head
+that would take it, whatever the bit. Results waiting for one parent leave in
+round robin order.
 
 Cycle timing of a tile
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -272,10 +275,11 @@ The bounds that the tile guarantees are:
   has a VN1 credit throughout, and either it is the only result for that parent
   in those cycles or no request packet holds the parent output in those
   cycles, in which case up to three results that complete in one cycle all
-  leave within the bound. A packet that holds the output and has a flit
-  waiting wins every second cycle by the priority bit, even if that flit
-  cannot leave yet, so two results that complete together behind such a
-  packet can take up to 6 cycles.
+  leave within the bound. A packet that holds the output, has a flit waiting
+  and has a VN0 credit on that output wins every second cycle by the priority
+  bit, even if another of its outputs keeps the flit from leaving, so two
+  results that complete together behind such a packet can take up to 6
+  cycles.
 
 Register node of a tile
 -----------------------
@@ -285,7 +289,9 @@ cluster. A write updates the register and is answered with a zero partial sum;
 a read is answered with the register's value in lane 0 and zeros in lanes 1 to
 3. The answer is merged like any child's, so a read that names several tiles
 returns the sum of their values. The register node takes one flit per cycle
-and discards payload flits.
+and discards payload flits. It answers a config head in the cycle after it
+executes it, before the tail, so a config op with payload can complete while
+the root still sends its payload (see `Cluster fence`_).
 
 ======== ===================== ======== =======================================
 address  name                  access   content
@@ -315,16 +321,21 @@ RW1C bits are cleared where the write data has a 1. WC registers are cleared
 by any write, whatever the data. Flit counters wrap. Every register resets to
 0. When a write and an event that changes the same register fall in one cycle,
 the write wins and the event is not counted. A read returns the value before
-any event of its cycle. Every flit dropped in one cycle is counted, up to four
-in a cycle (one from each input).
+any event of its cycle. A partial sum that is dropped after it was on its
+``rx`` in cycle *n* is an event of cycle *n* + 2. A VN0 flit dropped on
+``local_rx`` in cycle *n* is an event of cycle *n* + 1. Every flit dropped in
+one cycle is counted, up to four in a cycle (one from each input).
 
 Cluster fence
 ~~~~~~~~~~~~~
 
 Release 1.4 lets you fence off a cluster that failed test or is held in reset,
 so that the fabric neither sends it requests nor waits for its answers. Write
-1 to ``TILE_CTRL`` of its tile with a config write. While ``LOCAL_FENCE`` is
-set:
+1 to ``TILE_CTRL`` of its tile with a config write. Set the fence before any
+descriptor names a cluster that has sent no credits. A request to such a
+cluster waits in its tile's input, every later packet through that input
+waits behind it, the fence write included, and only a fabric reset recovers.
+While ``LOCAL_FENCE`` is set:
 
 - a reduce head (``op`` 0 or 3) that names the cluster is not sent on
   ``local_tx``, and its merge entry does not expect the cluster;
@@ -418,17 +429,26 @@ payload flits; a descriptor that sends nothing has its payload beats consumed.
 The result is the lane-wise sum of the rows' partial sums (and so of every
 named cluster's answer). ``m_axis_tuser[8]`` is set only for ``op`` 3.
 
+Without contention the head flit is on the row links 2 cycles after its header
+beat moved on ``s_axis``, and a result is on ``m_axis`` 4 cycles after the last
+row's partial sum was on its row link.
+
 Entries, tags and order
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The root holds ``MERGE_ENTRIES`` reductions in flight. A header that finds no
-free entry waits, and ``s_axis_tready`` falls once the skid register behind it
-is full. Each descriptor gets a tag that no reduction in flight holds, chosen in
-rotation over all sixteen values: the first free tag at or after the one that
-follows the last tag given. Results leave in the order in which the reductions
-complete; results that complete in one cycle leave in any order. A descriptor
+The root holds ``MERGE_ENTRIES`` reductions in flight. Once no entry is free,
+a header waits, and ``s_axis`` takes only that header and one more beat before
+``s_axis_tready`` falls. Each descriptor gets a tag that no reduction in
+flight holds, chosen in rotation over all sixteen values: the first free tag at
+or after the one that follows the last tag given. The first tag after reset
+is 0. Results leave in the order in which the reductions complete; results
+that complete in one cycle leave in any order. A descriptor
 whose answer never comes (a cluster that never answers) holds its entry until
 reset, and once all entries are held the root accepts no more headers.
+
+Completed results that cannot leave ``m_axis`` hold their entries, beyond three
+that wait in the result registers, so ``s_axis_tready`` can stay low until
+``m_axis`` moves. ``m_axis_tready`` must not wait for ``s_axis_tready``.
 
 A partial sum that reaches the root with a tag that is in flight, from a row
 that was sent the packet and has not yet answered, is added into that
@@ -447,7 +467,8 @@ address  name                  access   content
                                         reserved op received
 0x02     ``PSUM_DROPS``        WC       flits dropped at the root, 16 bits,
                                         saturating
-0x03     ``DESCRIPTORS``       WC       descriptors accepted, 32 bits
+0x03     ``DESCRIPTORS``       WC       descriptors that have taken an entry,
+                                        32 bits; a read does not count itself
 0x08     ``SCRATCH``           RW       32 bits
 others   none                           reads return 0, writes are ignored
 ======== ===================== ======== =======================================
@@ -455,6 +476,11 @@ others   none                           reads return 0, writes are ignored
 Results of root config ops are returned like any other: zero for a write, the
 value in lane 0 for a read. ``REVISION`` reads 1 from release 1.4 and 0 in
 release 1.3, as in ``TILE_ID``. The root has no ``TILE_CTRL``.
+
+The root executes its own accesses, counts ``DESCRIPTORS`` and sets
+``ERR_STATUS`` bit 1 as each header takes its entry, so they follow descriptor
+order. A write to ``DESCRIPTORS`` does not count itself either, so a read
+straight after it returns 0.
 
 Reset
 -----

@@ -317,10 +317,10 @@ following.
    this as an error and never reaches it.
 5. The documents do not say when a cluster may answer. If a cluster answers as
    soon as it has the head, the root can complete a reduction while it is
-   still sending the request's payload (``message_fault8``), and can then hand
-   out the tag again. Interface of the fabric and the tile, section Local port
-   of the tile, now requires that a cluster answers only after it has received the
-   request's tail. Both models assume this.
+   still sending the request's payload (``message_fault8``). Interface of the
+   fabric and the tile, section Local port of the tile, now requires that a
+   cluster answers only after it has received the request's tail. Both models
+   assume this.
 
 Decisions
 ---------
@@ -342,13 +342,17 @@ others.
 - The free list of cycle n holds the entries that were free at the start of
   cycle n - 1, less those taken in cycle n - 1. An entry whose result leaves
   in cycle n - 1 can therefore be taken again in cycle n + 1.
-- The VN priority bit only decides between a request flit and a result that
-  could both leave on the output in that cycle. When it favours VN1, a request
-  flit whose mesh output has a waiting result leaves on none of its outputs.
-  When it favours VN0, results take every mesh output that no leaving request
-  flit uses. A bit that gave the output to a request flit which then could not
-  leave would waste cycles, and results that complete together could miss the
-  5-cycle bound.
+- The VN priority bit decides between a waiting result and the packet that
+  holds its mesh output. When it favours VN1, a request flit whose mesh output
+  has a waiting result leaves on none of its outputs. When it favours VN0, the
+  result waits whenever the packet that holds the output has a flit waiting
+  and a VN0 credit on that output, even if another of its outputs keeps the
+  flit from leaving (Interface of the fabric and the tile, section Cycle
+  timing of a tile). The pipeline model differs in the VN0 cycles. There a
+  result waits only for a request flit that leaves on its output in that
+  cycle. It therefore takes the output when the holder's flit cannot leave,
+  where the RTL leaves the output idle, and it waits for a head that takes a
+  free output in that cycle, where the RTL sends the result first.
 - Partial sums for one entry that arrive on several inputs in one cycle are
   all added in the next cycle.
 - The root sends a flit of a split descriptor only when both row links have a

@@ -37,8 +37,8 @@ test class                   what it checks
 ``MergeTest``                results as lane-wise sums modulo 2^32, config
                              reads over several tiles, flit counters
 ``RootTest``                 tag rotation, stalls with every entry held,
-                             ``op`` 3, empty masks, the root register node and
-                             drops at the root
+                             ``op`` 3, empty masks, the root register node, the
+                             order of its events and drops at the root
 ``RegisterTest``             register maps, RW1C, WC, saturation, wrapping and
                              events that fall in the cycle of a write
 ``TileErrorTest``            unknown tag, unexpected and repeated child, VN0 on
@@ -105,13 +105,14 @@ avoid the case.
 - Every descriptor takes a merge entry and a tag, including one that sends
   nothing (``op`` 3, a root config op or an empty mask), and it waits like any
   other header when no entry is free.
-- The first tag after reset is 0.
 - ``op`` 3 is decided first, then the root bit of a config op, then an empty
   mask. A root config op therefore reaches the root register node whatever its
   mask.
-- The root counts a descriptor in ``DESCRIPTORS`` before it executes it, so a
-  root read of ``DESCRIPTORS`` includes its own descriptor and a root write
-  leaves 0.
+- The root executes its own accesses, counts ``DESCRIPTORS`` and sets
+  ``ERR_STATUS`` bit 1 in descriptor order, as each header takes its entry.
+  The count and the access of one descriptor fall in one register cycle, so a
+  root read of ``DESCRIPTORS`` returns the count of the descriptors before it,
+  and a read straight after a clearing write returns 0.
 - At a tile, a config op reads or writes the register node before the flits of
   its own packet are counted there. In the RTL the order of the access and the
   packet's own ``*_FLITS`` events depends on cycle timing.

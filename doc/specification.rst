@@ -122,7 +122,8 @@ A vertical input feeds only the local output. The local output is never held
 by a waiting packet, so a packet that entered on row 0 and one that entered on
 row 1 can share a cluster without waiting on each other, whatever the ``rows``
 choices in flight. The response network is a reverse tree, the merge unit never
-refuses a partial sum, and the root always drains its results.
+refuses a partial sum, and the root drains its results as long as
+``m_axis_tready`` does not wait for ``s_axis_tready``.
 
 Tile units and pipeline
 -----------------------
@@ -189,11 +190,15 @@ Its entry is held for the round trip to the farthest cluster, which is about
 30 cycles plus the payload plus the cluster's answer time *A*. With *E* entries
 the input holds one beat per cycle while *E* (*P* + 1) is at least 30 + *P* + *A*.
 With *E* = 4 (the value chosen, see `Size`_) and *A* = 8 cycles this needs
-*P* of at least 12 flits. The workload measures the rate with sixteen-flit
-payloads, which leaves margin for contention at the clusters. Its power virus
-uses 28 flits and answers after 60 cycles, so that every entry stays in use
-(see `Power virus`_). Shorter payloads run at
-*E* (*P* + 1) / (30 + *P* + *A*) beats per cycle.
+*P* of at least 12 flits. The rate holds while consecutive descriptors reach
+each cluster along the same path. Where the ``rows`` choice moves a cluster
+between its own row and a vertical turn, packets meet at its local output and
+the input loses cycles, down to 0.85 beats per cycle with sixteen-flit
+payloads, every cluster named and ``rows`` 1 and 2 alternating. The workload
+measures the rate with split descriptors of sixteen payload flits, four more
+than the rule needs. Its power virus uses 28 flits and answers after 60
+cycles, so that every entry stays in use (see `Power virus`_). Shorter
+payloads run at *E* (*P* + 1) / (30 + *P* + *A*) beats per cycle.
 
 Changes in release 1.4
 ----------------------
@@ -232,13 +237,14 @@ at release 1.3, and the change is kept as patches applied to a copy of it.
 The fence adds one case to the protocol. A fenced head is answered when it
 leaves its input buffer, before its tail, so a reduction whose named clusters
 are all fenced can complete at the root while the root is still sending its
-payload. In release 1.3 only clusters answer, after the tail, and the message
-model flagged an earlier completion as an error. The early completion is
-harmless: the root's parser keeps the packet's tag and row shares itself
-until the tail, tiles route payload flits by the packet in progress at their
-input and never by tag, and the next descriptor is given a new tag. The
-message model now allows it for a reduction with a fenced head only and
-checks the fence in its own run (Protocol models).
+payload. In release 1.3 a reduce is answered only by clusters, after the
+tail, and the message model, which has no config ops, flagged an earlier
+completion as an error. The early completion is harmless: the root's parser
+keeps the packet's tag and row shares itself until the tail, tiles route
+payload flits by the packet in progress at their input and never by tag, and
+the next descriptor is given a new tag. The message model now allows it for
+a reduction with a fenced head only and checks the fence in its own run
+(Protocol models).
 
 Clocks, reset, test and modes
 -----------------------------

@@ -455,14 +455,24 @@ class Root:
         if tag is None or not self.merge.free():
             return None
         self.next_tag = (tag + 1) % TAGS
-        self.registers.event("descriptor")
 
         shares = row_shares(header)
         entry = self.merge.allocate(tag, None, shares.keys(), context=header)
+
+        # Count, flag and access in the cycle in which the header takes its entry
+        events = ["descriptor"]
+        write = None
+        read = None
         if header.op == OP_RESERVED:
-            self.registers.event("reserved_op")
+            events.append("reserved_op")
         elif header.is_config and header.root:
-            entry.sums = self.registers.access(header)
+            if header.op == OP_WRITE:
+                write = (header.addr, header.wdata)
+            else:
+                read = header.addr
+        value = self.registers.cycle(events, write=write, read=read)
+        if read is not None:
+            entry.sums = (value, 0, 0, 0)
 
         done = self._complete()
         return Admission(tag, shares, done[0] if done else None)

@@ -449,12 +449,37 @@ class RootTest(unittest.TestCase):
         write = fabric.submit(ref.Header(op=OP_WRITE, root=1, addr=0x08, wdata=0xCAFE_F00D))
         self.assertEqual(write.result.lanes, (0, 0, 0, 0))
         self.assertEqual(fabric.submit(ref.Header(op=OP_READ, root=1, addr=0x08)).result.lanes[0], 0xCAFE_F00D)
-        self.assertEqual(fabric.submit(ref.Header(op=OP_READ, root=1, addr=0x03)).result.lanes[0], 4)
-        fabric.submit(ref.Header(op=OP_WRITE, root=1, addr=0x03, wdata=0))
-        self.assertEqual(fabric.root.registers.value("DESCRIPTORS"), 0)
         self.assertEqual(fabric.submit(ref.Header(op=OP_READ, root=1, addr=0x40)).result.lanes[0], 0)
         self.assertTrue(all(tile.registers.value("SCRATCH") == 0 for tile in fabric.tiles.values()))
         progress("root: root config ops reach its own register node and send nothing")
+
+    def test_descriptors_count_before_the_read(self):
+        fabric = ref.Fabric()
+        read = ref.Header(op=OP_READ, root=1, addr=0x03)
+        self.assertEqual(fabric.submit(read).result.lanes[0], 0)
+        for _ in range(3):
+            fabric.submit(ref.Header(mask=0x1))
+        self.assertEqual(fabric.submit(read).result.lanes[0], 4)
+        fabric.submit(ref.Header(op=OP_WRITE, root=1, addr=0x03, wdata=0xFFFF_FFFF))
+        self.assertEqual(fabric.root.registers.value("DESCRIPTORS"), 0)
+        self.assertEqual(fabric.submit(read).result.lanes[0], 0)
+        self.assertEqual(fabric.submit(read).result.lanes[0], 1)
+        progress("root: a DESCRIPTORS read counts the descriptors before it, and 0 after a clear")
+
+    def test_root_events_in_descriptor_order(self):
+        fabric = ref.Fabric()
+        status = ref.Header(op=OP_READ, root=1, addr=0x01)
+        self.assertEqual(fabric.submit(status).result.lanes[0], 0)
+        fabric.submit(ref.Header(mask=0x1, op=OP_RESERVED))
+        self.assertEqual(fabric.submit(status).result.lanes[0], 2)
+        fabric.submit(ref.Header(op=OP_WRITE, root=1, addr=0x01, wdata=0x2))
+        self.assertEqual(fabric.submit(status).result.lanes[0], 0)
+        fabric.submit(ref.Header(mask=0x1, op=OP_RESERVED))
+        fabric.submit(ref.Header(op=OP_WRITE, root=1, addr=0x01, wdata=0x2))
+        fabric.submit(ref.Header(mask=0x1, op=OP_RESERVED))
+        self.assertEqual(fabric.submit(status).result.lanes[0], 2)
+        self.assertEqual(fabric.root.registers.value("DESCRIPTORS"), 9)
+        progress("root: ERR_STATUS bit 1 and root accesses follow descriptor order")
 
     def test_root_drops(self):
         fabric = ref.Fabric()

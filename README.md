@@ -156,7 +156,7 @@ figure below was compared with release run 1.3 and equals it.
 | flat timing, both levels | no negative slack | cluster +24.1 ps setup, +6.2 ps hold at FF; root +21.2 ps setup, +3.7 ps hold at FF; mesh links +138.5 ps setup, +44.2 ps hold at FF; tile copies +4.2 ps setup, +4.0 ps hold at FF; ports +222.4 ps setup, +4.9 ps hold at FF | F14 |
 | skew across the hierarchy | 100 ps, neighbours 40 ps | 39.6 ps at SS, 40.3 ps at FF; neighbours within 3.3 ps; root 2.3 ps after the tiles at SS, 7.8 ps at FF | F14 |
 | tile throughput | 1.0 flit per cycle per port | `port_flits_per_cycle` 1.000 | T13 run |
-| root throughput | 1.0 beat per cycle | `axis_beats_per_cycle` 1.00 | F14 run |
+| root throughput | 1.0 beat per cycle, split descriptors back to back | `axis_beats_per_cycle` 1.00 | F14 run |
 | coverage | 90% of lines and branches | tile 100% and 100%, fabric 99.4% and 98.5% | T13, F14 runs |
 | tile size | about 27,000 cells | 24,749 synthesized, 29,763 routed with 420 spares and ties (`MERGE_ENTRIES` = 4) | T13 |
 | top size | about 14,000 own cells | 20,657 routed with taps, with the clock trunk, repair, hold buffers and 294 spares and ties | F14 |

@@ -256,8 +256,11 @@ with its floorplan, scan and spare cell check, the drop-in check of the
 placed tile against release 1.4's pins and outline with its failing cases
 (`make drop-in-cases`), the spare and decap scripts'
 cases (`make spares-cases decap-cases`, with a spare flip-flop on a chain
-and two ways of getting it wrong), and `signoff run --early` on the placed tile
-and on the top's netlist. `.ci/run` runs it from a clean checkout.
+and two ways of getting it wrong), `make corner-arcs` with its failing case
+(the FF delays of the cells that the kit's Liberty files split differently
+at SS and FF, equal in a two-corner session and in one with FF alone), and
+`signoff run --early` on the placed tile and on the top's netlist. `.ci/run`
+runs it from a clean checkout.
 
 Other targets: `make model` (the Murphi models, outside CI), `make tile-place`
 and `make fabric-place` (each level through placement), `make tile-final
@@ -271,7 +274,8 @@ minutes) and `make pictures`.
 `make signoff` builds both levels to GDS and their hand-off views, runs
 `signoff run --record` on each in every mode (`func`, `func_1g2` and
 `shift`), then the project's own checks: scan shift and four-state reset on
-the final netlists (`gatecheck-*`), flat timing and skew across the
+the final netlists (`gatecheck-*`, which read each level's `6_final.odb`
+and fail without it), flat timing and skew across the
 hierarchy in every mode (`flat-timing`, `clock-skew`), layout figures
 (`layout-figures-*`), the drop-in check against release 1.4's pins and
 outline (`drop-in-*`), the IR maps and the two levels' summed drop

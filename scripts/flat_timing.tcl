@@ -52,7 +52,7 @@ dict for {owner points} $starts {
     set pin [get_full_name [$end pin]]
     set side [$end min_max]
     set group [path_group $owner [flat_owner $pin]]
-    set slack [flat_ps [$end slack]]
+    set slack [expr {[$end slack] * 1e12}]
     dict set found $group,$side $pin 1
     if {![dict exists $reached $pin,$side] || $slack < [dict get $reached $pin,$side]} {
       dict set reached $pin,$side $slack
@@ -72,24 +72,24 @@ dict for {owner points} $starts {
 }
 
 # Check that the groups hold every end point's worst path
-# Both slacks are rounded to 0.1 ps, so two searches that find the same path
-# may differ by one step.
 set ends [find_timing_paths -path_delay min_max -group_path_count $path_count -endpoint_path_count 1]
 set lost 0
 foreach end $ends {
   set key [get_full_name [$end pin]],[$end min_max]
-  set slack [flat_ps [$end slack]]
-  if {![dict exists $reached $key] || [dict get $reached $key] > $slack + 0.15} {
-    set grouped [expr {[dict exists $reached $key] ? "[dict get $reached $key] ps" : "none"}]
+  set slack [expr {[$end slack] * 1e12}]
+  if {![dict exists $reached $key] || [dict get $reached $key] > $slack + 0.01} {
+    set grouped [expr {[dict exists $reached $key] ? [format "%.3f ps" [dict get $reached $key]] : "none"}]
     incr lost
-    if {$lost <= 10} { puts "flat: no group holds the worst path to $key ($slack ps, grouped $grouped)" }
+    if {$lost <= 10} { puts [format "flat: no group holds the worst path to %s (%.3f ps, grouped %s)" $key $slack $grouped] }
   }
 }
 puts "flat: [llength $ends] end points, $lost without a group"
 puts "flat: worst setup [flat_ps [sta::worst_slack_cmd max]] ps, hold [flat_ps [sta::worst_slack_cmd min]] ps"
 
 # Judge the groups
-# Setup is judged at SS alone and hold at both corners.
+# Setup is judged at SS alone and hold at both corners. Slacks are judged as
+# timed and shown to 0.001 ps, so that a miss smaller than the shown step
+# still fails.
 set table [open $out/timing_$session.csv w]
 puts $table "mode,corner,group,check,worst_ps,violators,endpoints,judged,status"
 set report [open $out/timing_$session.txt w]
@@ -106,6 +106,7 @@ foreach group $groups {
     set key $group,$side
     set count [expr {[dict exists $found $key] ? [dict size [dict get $found $key]] : 0}]
     set slack [expr {$count ? [dict get $worst $key] : ""}]
+    set shown [expr {$count ? [format %.3f $slack] : ""}]
     set bad [expr {[dict exists $violators $key] ? [dict size [dict get $violators $key]] : 0}]
     set status PASS
     if {!$count} {
@@ -113,13 +114,13 @@ foreach group $groups {
       lappend failures "$group $check has no paths"
     } elseif {$judged && $slack < 0} {
       set status FAIL
-      lappend failures "$group $check worst slack $slack ps"
+      lappend failures "$group $check worst slack $shown ps"
     } elseif {!$judged} {
       set status "not judged"
     }
-    puts $table "$mode,$corner,$group,$check,$slack,$bad,$count,[expr {$judged ? "yes" : "no"}],$status"
-    puts $report [format "%-8s %-6s %10s %10s %10s  %s" $group $check $slack $bad $count $status]
-    puts [format "flat: %-8s %-6s worst %8s ps, %5d violators of %6d end points  %s" $group $check $slack $bad $count $status]
+    puts $table "$mode,$corner,$group,$check,$shown,$bad,$count,[expr {$judged ? "yes" : "no"}],$status"
+    puts $report [format "%-8s %-6s %10s %10s %10s  %s" $group $check $shown $bad $count $status]
+    puts [format "flat: %-8s %-6s worst %9s ps, %5d violators of %6d end points  %s" $group $check $shown $bad $count $status]
   }
 }
 set status PASS
@@ -137,7 +138,7 @@ puts $report [format "%-12s %10s %10s" copy setup_ps hold_ps]
 foreach tile $flat_tiles {
   set figures {}
   foreach side {max min} {
-    lappend figures [expr {[dict exists $copies $tile,$side] ? [dict get $copies $tile,$side] : "none"}]
+    lappend figures [expr {[dict exists $copies $tile,$side] ? [format %.3f [dict get $copies $tile,$side]] : "none"}]
   }
   puts $report [format "%-12s %10s %10s" $tile {*}$figures]
 }

@@ -32,6 +32,7 @@ T17   tile    4         final   +1.2     0         +0.9      0        0     4,53
 T18   tile    4         final   +1.8     0         +1.2      0        0     4,540.5      Release run 2.0
 T19   tile    4         final   +0.4     0         -0.05     0        0     4,541.6      Release run 2.0
 T20   tile    4         final   +1.2     0         +1.2      0        0     4,536.4      Release run 2.0
+T21   tile    4         final   +1.2     0         +1.2      0        0     4,536.4      Release run 2.0, second attempt
 F1    fabric  6         place   -606     n/a       n/a       n/a      n/a   n/a          First synthesis of the fabric top
 F2    fabric  4         place   +43.8    0         +0.1      n/a      n/a   2,204        First synthesis of the fabric top
 F3    fabric  4         final   -34.8    n/a       +2.6      0        0     2,454.8      Clock tree and routing of the fabric
@@ -58,6 +59,7 @@ F19   fabric  4         route   +3.0     n/a       -11.8     0        0     n/a 
 F19r  fabric  4         eco     +4.5     n/a       +5.5      0        0     n/a          Release run 2.0
 F20   fabric  4         final   +4.2     0         +7.9      0        0     2,596.3      Release run 2.0
 F21   fabric  4         final   +4.3     0         +7.1      0        0     2,600.6      Release run 2.0
+F22   fabric  4         final   +7.5     0         +7.0      0        0     2,572.4      Release run 2.0, second attempt
 ===== ======= ========= ======= ======== ========= ========= ======== ===== ============ ===========================
 
 T1 and F1 ran on RTL that has since changed and can't be rebuilt from this
@@ -181,3 +183,10 @@ cluster hold in ``shift`` at FF (-0.5 and -0.9 ps). T20 and F21 are the
 pair that the flow of ``d4cf933`` should build from RTL, since it repeats
 T18's placement byte for byte; that the later stages repeat was not tested
 here, and the pair was not built by one ``make signoff``.
+
+T21 and F22 are the second release run of 2.0, one ``make signoff`` from a
+clean checkout of ``dd85e00`` (``runs/release_2.0_second.rst``). T21 equals
+T20 in every figure the two share. Both sign off (27 and 30 passed); F22
+misses flat hold in ``shift`` at FF by 0.003 ps at one end point, which the
+flat timing script showed only once it judged unrounded slacks
+(``0ec3b5e``).

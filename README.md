@@ -78,26 +78,24 @@ Closed:
 
 Open:
 
-- **Release run 2.0 did not sign release 2.0 off** (`runs/release_2.0.rst`,
-  commit `64b514e`). The tile it built from RTL failed sign-off by 0.05 ps
-  of hold at one end point and by 5.8 ps of slew at seven clock-gate
-  enables, and its utilization (53.04%) missed the specification's limit;
-  the top's repair stage stopped on its clock balance (13 buffers to
-  search, at most 12), so no top was built. The cause is a placement that
-  did not repeat: one register mirrored in some runs and not in others.
-  The flow now mirrors in a session of its own, which repeats and places
-  the tile as an earlier clean checkout did (T18, whose tile signed off but
-  missed utilization at 53.03%), and its hold stage trims spare hold
-  buffers down to 4 ps of hold: T18 taken from its hold stage on that way,
-  T20, signs off (`SIGNOFF PASS rtr_tile: 26 passed`, setup +1.16 ps, hold
-  +1.16 ps) at 52.98% utilization. The top's balance search now takes up
-  to 14 buffers; the top built on T20 that way, F21, signs off
-  (`SIGNOFF PASS rtr_fabric: 29 passed`, setup +4.3 ps, hold +7.1 ps) but
-  **fails flat timing**: cluster hold in `shift` at FF misses by 0.9 ps at
-  6 end points on the tiles' local inputs, which the top's flat hold stage
-  cannot slow further. That needs a fix, in the tile's hold margin on its
-  local inputs or in the top's flat stage, before release run 2.0 is made
-  again.
+- **Release run 2.0, second attempt** (`runs/release_2.0_second.rst`,
+  commit `dd85e00`): one `make signoff` from a clean checkout built both
+  levels from RTL, and both sign off: `SIGNOFF PASS rtr_tile: 27 passed`
+  (T21, setup +1.16 ps, hold +1.16 ps, 52.98% utilization, equal to T20)
+  and `SIGNOFF PASS rtr_fabric: 30 passed` (F22, setup +7.5 ps, hold
+  +7.0 ps). Every own check of both levels passes on the final databases
+  except **flat timing**, which misses hold in `shift` at FF by 0.003 ps at
+  one end point (`cluster5_rx_data[14]` into `u_tile_r1c1`'s sum slot 1,
+  behind the top's RVT input buffer `input1864`); the other five sessions
+  pass, with hold at FF down to +1.06 ps at the clusters. The run's own flat
+  check had printed PASS, since it rounded slacks to 0.1 ps before judging
+  them; it now judges the timed slack (`0ec3b5e`). The miss stands in
+  `signoff/pending`. The top's 5 ps hold allowance on the cluster inputs
+  (`da2a418`) did not mend these inputs, whose window is set by setup at SS
+  in `func_1g2` through the same input buffer. The
+  first attempt (`runs/release_2.0.rst`, commit `64b514e`) failed on a tile
+  placement that did not repeat, which the flow now mirrors in a session of
+  its own.
 - T17 and F18, the signed-off layouts above, are working-build layouts:
   T17 is T16's layout taken through the changed closing stages, not a
   rebuild from RTL, and the flow does not rebuild it.
@@ -109,8 +107,8 @@ Open:
   +1.6 ps), since its binding end points are port windows whose budgets
   scale with the period; the top gains (+35.9 against +20.5 ps).
 
-Until a release run signs release 2.0 off from a clean checkout, release
-1.4 is the release.
+Until a release run signs release 2.0 off from a clean checkout with every
+own check passing, release 1.4 is the release.
 
 ## Release 1.4: cluster fence, in metal only
 
@@ -200,7 +198,8 @@ spares and `scripts/spares.py near` finds the nearest free ones for a
 metal-only change; `make decap-tile` and `decap-fabric` count the decaps
 and give their leakage from `make decap-cells`.
 
-`signoff/pending` is empty. Open, without a row:
+`signoff/pending` holds one row, the flat timing miss above, under the
+project's own key `make:flat-timing`. Open, without a row:
 
 - Release 1.4: the default mutant draw of the tile holds no mutant of the
   new logic (another seed draws one, which the bench catches), and the
@@ -287,9 +286,9 @@ layout, and once the top is final, its sign-off, the hand-off views and the
 checks across both levels run side by side. Release run 1.3, the last run
 of this order that went through, took 2 hours 58 minutes (10,652 s) from an
 empty `build/` on this machine's 15 cores (`runs/release_1.3.rst`). Release
-run 2.0 built the tile from RTL to its views in 1 hour 40 minutes and
-stopped in the top's repair stage after 2 hours 30 minutes
-(`runs/release_2.0.rst`).
+run 2.0's second attempt went through in 4 hours 54 minutes (17,632 s),
+with a CI run beside its tile stages for 17 minutes
+(`runs/release_2.0_second.rst`).
 
 ## Layout of the repository
 

@@ -79,23 +79,14 @@ Closed:
 Open:
 
 - **Release run 2.0, second attempt** (`runs/release_2.0_second.rst`,
-  commit `dd85e00`): one `make signoff` from a clean checkout built both
-  levels from RTL, and both sign off: `SIGNOFF PASS rtr_tile: 27 passed`
-  (T21, setup +1.16 ps, hold +1.16 ps, 52.98% utilization, equal to T20)
-  and `SIGNOFF PASS rtr_fabric: 30 passed` (F22, setup +7.5 ps, hold
-  +7.0 ps). Every own check of both levels passes on the final databases
-  except **flat timing**, which misses hold in `shift` at FF by 0.003 ps at
-  one end point (`cluster5_rx_data[14]` into `u_tile_r1c1`'s sum slot 1,
-  behind the top's RVT input buffer `input1864`); the other five sessions
-  pass, with hold at FF down to +1.06 ps at the clusters. The run's own flat
-  check had printed PASS, since it rounded slacks to 0.1 ps before judging
-  them; it now judges the timed slack (`0ec3b5e`). The miss stands in
-  `signoff/pending`. The top's 5 ps hold allowance on the cluster inputs
-  (`da2a418`) did not mend these inputs, whose window is set by setup at SS
-  in `func_1g2` through the same input buffer. The
-  first attempt (`runs/release_2.0.rst`, commit `64b514e`) failed on a tile
-  placement that did not repeat, which the flow now mirrors in a session of
-  its own.
+  commit `dd85e00`): `SIGNOFF PASS rtr_tile: 27 passed` (T21, setup
+  +1.16 ps, hold +1.16 ps) and `SIGNOFF PASS rtr_fabric: 30 passed` (F22,
+  setup +7.5 ps, hold +7.0 ps). Flat timing misses hold in `shift` at FF by
+  0.003 ps at one end point, `cluster5_rx_data[14]` into `u_tile_r1c1`'s
+  `g_slot[1].data[14]_reg`, behind the top's RVT input buffer `input1864`.
+  The cause is the window of these cluster inputs, which setup at SS in
+  `func_1g2` sets through the same input buffer. The miss stands in
+  `signoff/pending`.
 - T17 and F18, the signed-off layouts above, are working-build layouts:
   T17 is T16's layout taken through the changed closing stages, not a
   rebuild from RTL, and the flow does not rebuild it.
@@ -199,7 +190,7 @@ metal-only change; `make decap-tile` and `decap-fabric` count the decaps
 and give their leakage from `make decap-cells`.
 
 `signoff/pending` holds one row, the flat timing miss above, under the
-project's own key `make:flat-timing`. Open, without a row:
+project's own key `flat-timing`. Open, without a row:
 
 - Release 1.4: the default mutant draw of the tile holds no mutant of the
   new logic (another seed draws one, which the bench catches), and the
